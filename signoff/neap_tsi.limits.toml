@@ -106,3 +106,11 @@ max = 1104
 [[goal]]
 figure = "bench_row_latency_spread"
 max = 0
+
+# Outline at RTL freeze: the die that a 52% starting utilization gives.
+# Starting cell area 482,623 um2 with scan flops, macros with 20 um halos
+# 1,996,020 um2, core height 3,224.34 um: core width 907.2 um, die
+# 1,598 x 3,920 um.
+[[goal]]
+figure = "die_area_um2"
+max = 6270000
