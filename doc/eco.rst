@@ -5,9 +5,16 @@ After the frozen chip closed, each connection map entry gained a force-AIS
 flag in the spare bits of its map word. A lane whose flag is set sends
 0xFF in that output column instead of the byte that it reads from its
 copy, so the host can put AIS on any VT1.5 or TU-12 of the output without
-remapping it. The change was made as an ECO: the frozen RTL, bench and
-flow scripts stay as they are, the RTL and bench changes are patches in
-eco/, and the physical change is a script on the frozen routed database.
+remapping it. The change is an ECO: the frozen RTL, bench and flow scripts
+stay as they are, the RTL and bench changes are patches in eco/, and the
+physical change is a script on the frozen routed database. The release
+database of the ECO level is ``build/eco/6_final.odb``, made by ``make
+eco`` from ``build/flow/6_final.odb``.
+
+Every figure in this record comes from run r09 (commit ba61487, run record
+r09) unless it says otherwise. The release run refreshes the cell table and
+both instance counts with ``make eco-changes``, and the sign-off figures
+from its own report.
 
 Map word
 --------
@@ -69,83 +76,227 @@ A read suppressed by the collision guard still sends 0xFF on a forced
 lane, because that lane does not use the macro's data, and 0x00 on the
 other three. Parity, the markers and the latency do not change.
 
-RTL
----
+RTL and bench
+-------------
 
 ``eco/force_ais_rtl.patch`` takes the four flags at R3, from the same
-active-map select as the entries, and carries them with the idle flags to
-the lane merge. The merge puts 0xFF on a forced lane ahead of the idle
-test.
-
-.. list-table:: New registers
-   :header-rows: 1
-
-   * - register
-     - stage
-     - bits
-   * - ``u_read_sched.r3_force``
-     - R3
-     - 4
-   * - ``u_read_sched.r4_force``, ``r5_force``
-     - R4, R5
-     - 4 each
-   * - ``u_read_sched.lane_force`` (``lane_force`` of ``tsi_core``)
-     - R5 output, read by the merge at R6
-     - 4
-
-Synthesis of the patched RTL with the frozen settings gives 16,423 cells
-and 5,642 registers, against 16,355 and 5,626 for the frozen RTL.
-
-Bench
------
+active-map select as the entries, and carries them with the idle flags
+through ``r4_force`` and ``r5_force`` to ``lane_force`` of ``tsi_core``,
+which the lane merge reads at R6. The merge puts 0xFF on a forced lane
+ahead of the idle test. That is 16 new registers, 5,734 against 5,718 at
+the frozen level in run r09.
 
 ``eco/force_ais_bench.patch`` adds the run ``+test=force_ais`` and the
 force flags to the bench's expected word and to the reference model's
 ``map_output``. The model writes a new case, ``force``, in the AU-3 layout
-with 11 rows and a swap in service that takes effect at row 10. Map 0
-forces 57 entries and map 1 56, on all four lanes, among them entries with
-the idle flag set and one out-of-range entry, and the two maps force
-different columns so that the swap changes the output. The run checks
-every payload byte of every row, the swap row, ALARM and MAP_ERRORS, and
-reads back flags that the host writes into word 1023 of the standby map,
-which traffic never reads. The run fails on the frozen RTL (591 wrong
-egress words).
-
-The existing case files have bits ``[55:52]`` at 0, so the frozen runs
-and their expected words are unchanged. Every run of the patched bench
-reads its case files from the copy (``+cases=build/eco/src/tests/cases``).
+with 11 rows and a swap in service at row 10. The two maps force different
+columns on all four lanes, among them entries with the idle flag set and
+one out-of-range entry, so the swap changes the output. The run checks
+every payload byte, the swap row, ALARM and MAP_ERRORS, and reads back
+flags written into word 1023 of the standby map, which traffic never
+reads. It failed on the frozen RTL when it was written. The existing case
+files have bits ``[55:52]`` at 0, so the frozen runs and their expected
+words are unchanged.
 
 Physical change
 ---------------
 
-``eco/force_ais.tcl`` works on the frozen ``6_final.odb``. Fill is removed
-and global routing is put in incremental mode. Then, for each lane:
+``eco/force_ais.tcl`` works on the frozen ``6_final.odb``. It removes fill,
+puts global routing in incremental mode and adds, for each lane k:
 
-* a 2:1 mux (``eco_force_select_k``) selects bit ``52 + k`` of the active
-  map word, placed between the two capture registers;
-* four scan flops named as the synthesized registers
-  (``u_core.u_read_sched.r3_force[k]$_DFF_P_`` and so on), each with its own
-  tie cell on RESET_B, are placed beside ``lane_idle[k]``, which the placer
-  had already put next to that lane's merge registers;
-* the flops get a new leaf clock buffer on the branch that feeds the leaf
-  of ``lane_idle[k]``, and a scan-enable buffer on that flop's enable net,
-  because the existing leaf and enable nets already carry the kit's fanout
-  limit of 8;
-* an OR gate on the D input of each of the lane's eight merge registers
-  puts the buffered force flag on top of the frozen merge logic, which is
-  left in place;
-* the four flops are spliced into the scan chain of ``lane_idle[k]``,
-  right after it. Inside the group each scan input shares the functional
-  net, as the frozen stitching does for the idle delay line.
-  ``build/eco/reports/scan_chains.txt`` is the frozen chain list with these
-  rows added.
+* a 2:1 mux (``eco_force_select_k``) that selects bit ``52 + k`` of the
+  active map word, between the two capture registers;
+* four scan flops named as the synthesized registers, each with its own
+  tie cell on RESET_B, beside ``lane_idle[k]``;
+* a leaf clock buffer on the branch that feeds the leaf of
+  ``lane_idle[k]`` and a scan-enable buffer on that flop's enable net,
+  because both nets already carry the kit's fanout limit of 8;
+* an OR gate on the D input of each of the lane's eight merge registers,
+  fed by a buffered copy of ``lane_force[k]``.
 
-Every frozen cell is then locked for legalization, so only new cells
-move. ``repair_design`` and setup and hold repair run on placement
-parasitics, the nets whose pins changed lose their wires, and the
-incremental global route, the detailed route, antenna repair and fill
-follow. The database, DEF and netlist are written to ``build/eco/``, and
-the GDS is streamed from that DEF as the frozen chip's is.
+The four flops are spliced into the scan chain of ``lane_idle[k]`` right
+after it (``build/eco/reports/scan_chains.txt``). Every frozen cell is
+locked for legalization, so only new cells move. Then ``repair_design``,
+setup and hold repair, the incremental route, antenna repair and fill
+follow.
+
+The table below is printed by ``make eco-changes``
+(``scripts/eco_changes.tcl``), which compares the two final databases,
+here those of run r09. Rows that differ only in a bit index or a synthesis
+number are merged, with ``*`` in their place. Fill is left out. For an
+added cell the net is the one it drives (an antenna diode has only its
+input), and for a reconnected pin it is the new net, with the old one in
+the change column.
+
+==================================================  ====================  =====  =============================  ====  ===================================================
+instance                                            master                count  change                         pin   net
+==================================================  ====================  =====  =============================  ====  ===================================================
+``ANTENNA_213``                                     sg13g2_antennanp      1      added                          A     ``u_core.u_read_sched.entry_force[1]``
+``clkbuf_eco_force_*``                              sg13g2_buf_16         4      added                          X     ``clknet_eco_force_*``
+``eco_force_buffer_*``                              sg13g2_buf_1          4      added                          X     ``eco_force_buffered_*``
+``eco_force_or_*``                                  sg13g2_or2_1          32     added                          X     ``eco_force_word_*``
+``eco_force_select_*``                              sg13g2_mux2_1         4      added                          X     ``u_core.u_read_sched.entry_force[*]``
+``eco_scan_enable_buffer_*``                        sg13g2_buf_1          4      added                          X     ``eco_scan_enable_*``
+``fanout14428``                                     sg13g2_buf_1          1      added                          X     ``net14427``
+``fanout14429``                                     sg13g2_buf_1          1      added                          X     ``net14428``
+``fanout14430``                                     sg13g2_buf_1          1      added                          X     ``net14429``
+``fanout14431``                                     sg13g2_buf_1          1      added                          X     ``net14430``
+``fanout14432``                                     sg13g2_buf_1          1      added                          X     ``net14431``
+``fanout14433``                                     sg13g2_buf_1          1      added                          X     ``net14432``
+``hold14434``                                       sg13g2_dlygate4sd3_1  1      added                          X     ``net14433``
+``u_core.u_read_sched.lane_force[*]$_DFF_P__tie``   sg13g2_tiehi          4      added                          L_HI  ``u_core.u_read_sched.lane_force[*]$_DFF_P__reset``
+``u_core.u_read_sched.lane_force[*]$_DFF_P_``       sg13g2_sdfrbpq_1      4      added                          Q     ``u_core.lane_force[*]``
+``u_core.u_read_sched.r3_force[*]$_DFF_P__tie``     sg13g2_tiehi          4      added                          L_HI  ``u_core.u_read_sched.r3_force[*]$_DFF_P__reset``
+``u_core.u_read_sched.r3_force[*]$_DFF_P_``         sg13g2_sdfrbpq_1      4      added                          Q     ``u_core.u_read_sched.r3_force[*]``
+``u_core.u_read_sched.r4_force[*]$_DFF_P__tie``     sg13g2_tiehi          4      added                          L_HI  ``u_core.u_read_sched.r4_force[*]$_DFF_P__reset``
+``u_core.u_read_sched.r4_force[*]$_DFF_P_``         sg13g2_sdfrbpq_1      4      added                          Q     ``u_core.u_read_sched.r4_force[*]``
+``u_core.u_read_sched.r5_force[*]$_DFF_P__tie``     sg13g2_tiehi          4      added                          L_HI  ``u_core.u_read_sched.r5_force[*]$_DFF_P__reset``
+``u_core.u_read_sched.r5_force[*]$_DFF_P_``         sg13g2_sdfrbpq_1      4      added                          Q     ``u_core.u_read_sched.r5_force[*]``
+``u_core.u_lane_merge.out_word[*]$_SDFF_PP0_``      sg13g2_sdfrbpq_1      32     reconnected                    D     ``eco_force_word_*``
+``_*_``                                             sg13g2_o21ai_1        6      reconnected from ``_00774_``   A1    ``net14427``
+``_12050_``                                         sg13g2_o21ai_1        1      reconnected from ``_00774_``   A2    ``net14427``
+``ANTENNA_205``                                     sg13g2_antennanp      1      reconnected from ``_00774_``   A     ``net14427``
+``u_core.u_copy0.capture_compare$_DFF_PN0_``        sg13g2_sdfrbpq_1      1      reconnected from ``net10202``  SCE   ``net14428``
+``u_core.u_copy0.read_compare$_DFF_PN0_``           sg13g2_sdfrbpq_1      1      reconnected from ``net10202``  SCE   ``net14428``
+``u_core.u_read_sched.lane_idle[0]$_DFF_P_``        sg13g2_sdfrbpq_1      1      reconnected from ``net10202``  SCE   ``net14428``
+``u_core.u_read_sched.r4_idle[0]$_DFF_P_``          sg13g2_sdfrbpq_1      1      reconnected from ``net10202``  SCE   ``net14428``
+``u_core.u_regs.map_rdata_lo[*]$_DFF_PN0_``         sg13g2_sdfrbpq_1      4      reconnected from ``net10202``  SCE   ``net14428``
+``u_core.u_egress.slot_locked$_DFFE_PN0P_``         sg13g2_sdfrbpq_1      1      reconnected from ``net9851``   SCE   ``net14429``
+``u_core.u_egress.underflow$_DFF_PN0_``             sg13g2_sdfrbpq_1      1      reconnected from ``net9851``   SCE   ``net14429``
+``u_core.u_out_store.rd_data[34]$_DFF_P_``          sg13g2_sdfrbpq_1      1      reconnected from ``net9851``   SCE   ``net14429``
+``u_core.u_read_sched.lane_idle[2]$_DFF_P_``        sg13g2_sdfrbpq_1      1      reconnected from ``net9851``   SCE   ``net14429``
+``u_core.u_read_sched.lane_seq[1]$_DFF_P_``         sg13g2_sdfrbpq_1      1      reconnected from ``net9851``   SCE   ``net14429``
+``u_core.u_read_sched.r3_idle[3]$_SDFF_PP1_``       sg13g2_sdfrbpq_1      1      reconnected from ``net9851``   SCE   ``net14429``
+``u_core.u_read_sched.r4_idle[3]$_DFF_P_``          sg13g2_sdfrbpq_1      1      reconnected from ``net9851``   SCE   ``net14429``
+``u_core.u_out_store.g_entry[*].u_gate.u_cell``     sg13g2_slgcp_1        2      reconnected from ``net14410``  SCE   ``net14430``
+``u_core.u_out_store.g_entry[*].value[*]$_DFF_P_``  sg13g2_sdfrbpq_1      6      reconnected from ``net14410``  SCE   ``net14430``
+``ANTENNA_*``                                       sg13g2_antennanp      4      reconnected from ``net14410``  A     ``net14431``
+``u_core.u_lane_merge.out_word[2]$_SDFF_PP0_``      sg13g2_sdfrbpq_1      1      reconnected from ``net9760``   SCE   ``net14432``
+``u_core.u_map.rd_word1[*]$_DFF_P_``                sg13g2_sdfrbpq_1      2      reconnected from ``net9760``   SCE   ``net14432``
+``u_core.u_out_store.g_entry[*].value[*]$_DFF_P_``  sg13g2_sdfrbpq_1      3      reconnected from ``net9760``   SCE   ``net14432``
+``u_core.u_read_sched.lane_idle[3]$_DFF_P_``        sg13g2_sdfrbpq_1      1      reconnected from ``net9760``   SCE   ``net14432``
+``u_core.u_regs.map_rdata_lo[27]$_DFF_PN0_``        sg13g2_sdfrbpq_1      1      reconnected from ``net10827``  SCD   ``net14433``
+``u_core.u_regs.settle_count[1]$_DFFE_PN0N_``       sg13g2_sdfrbpq_1      1      reconnected from ``net7427``   SCD   ``u_core.lane_force[0]``
+``u_core.u_lane_merge.out_word[31]$_SDFF_PP0_``     sg13g2_sdfrbpq_1      1      reconnected from ``net7426``   SCD   ``u_core.lane_force[1]``
+``u_core.u_copy0.read_source$_DFF_P_``              sg13g2_sdfrbpq_1      1      reconnected from ``net7424``   SCD   ``u_core.lane_force[3]``
+==================================================  ====================  =====  =============================  ====  ===================================================
+
+Besides the 80 cells that the script places itself, the repair added
+seven. ``repair_design`` found five fanout violations, and its six buffers
+split five frozen nets. Three of them are the scan-enable nets of
+``lane_idle[0]``, ``[2]`` and ``[3]`` (``net10202``, ``net9851``,
+``net9760``), which the new scan-enable buffers took to nine loads. The
+other two (``_00774_`` and ``net14410``) each carried eight logic loads
+and antenna diodes from the frozen route, and the diodes count as loads
+for the fanout limit. One hold buffer (``hold14434``) sits on the scan hop
+from ``lane_force[2]`` to ``map_rdata_lo[27]``. Detailed routing left an
+antenna violation on ``u_core.u_read_sched.entry_force[1]``, and antenna
+repair put one diode (``ANTENNA_213``) on it. No frozen cell was removed,
+moved or resized.
+
+Instance change
+---------------
+
+The specification allows at most 2% of standard-cell instances to be
+added, removed or moved. The ECO script and the sign-off command count
+them differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - added
+     - removed, moved
+     - divided by
+     - change
+   * - ECO script, every standard cell but fill
+     - 88
+     - 0, 0
+     - 30,734 frozen cells
+     - 0.286%
+   * - sign-off, goal ``eco_instance_change_pct``
+     - 87
+     - 0, 0
+     - 30,822 placed cells after the ECO
+     - 0.282%
+
+The difference is the antenna diode ``ANTENNA_213`` (sg13g2_antennanp).
+The command's frozen check counts only cells with an output in their
+Liberty model, so it leaves antenna diodes out, as it does fill. The goal
+in signoff/neap_tsi_eco.toml divides by ``placed_cells``, the placement
+check's count of the cells in the rows after the ECO, and that count
+includes the diode. The diode came after the script's first count, so
+that one read 87 as well. The run r09 log shows the sequence::
+
+   eco: frozen cells 30734, added 87, removed 0, moved 0, resized 0, change 0.28% against 2%
+   [INFO GRT-0015] Inserted 1 diodes.
+   eco: frozen cells 30734, added 88, removed 0, moved 0, resized 0, change 0.29% against 2%
+
+We keep our count as the stricter one, because a diode is a standard-cell
+instance too. The script now prints both counts and the number of cells
+without a signal output in ``build/eco/reports/6_eco_change_placed.txt``
+after the repair and in ``6_eco_change.txt`` at the end, and
+``make eco-changes`` prints the same figures. Both counts are about seven
+times under the limit.
+
+Sign-off
+--------
+
+``signoff run signoff/neap_tsi_eco.toml`` on the ECO database and its own
+filled GDS gave::
+
+   SIGNOFF PASS neap_tsi_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures of run r09
+   :header-rows: 1
+
+   * - figure
+     - frozen chip
+     - ECO
+   * - placed cells
+     - 30,734
+     - 30,822
+   * - setup, func, slow
+     - +0.383 ns
+     - +0.386 ns
+   * - hold, every mode, fast
+     - +0.044 ns
+     - +0.048 ns
+   * - setup, shift
+     - 0.000 ns
+     - 0.000 ns
+   * - static IR drop
+     - 0.51%
+     - 0.52%
+   * - power, sustained workload
+     - 101.6 mW
+     - 101.8 mW
+   * - DRC, LVS, antennas
+     - 0 markers, passed, passed
+     - 0 markers, passed, passed
+   * - frozen items (outline, pins, pin order, ports, placement, clock
+       tree, except list)
+     - not applicable
+     - 7 of 7 passed
+   * - bench and gate-level runs
+     - 9 runs, 18 of 18
+     - 10 runs with ``force_ais``, 20 of 20
+   * - coverage, mutants
+     - 99.5% of lines, 98.7% of branches, 26 of 30, 20 of 20
+     - the same
+
+Equivalence proved 5,744 register next states, 38 outputs and 1,836 macro
+inputs of the ECO layout equal to the ECO's synthesized netlist, and the
+rtl check found the layout equal to the patched RTL.
+
+``make signoff`` runs the project's own checks at the frozen level only.
+We ran two of them by hand on the ECO outputs of run r09. The scan shift
+simulation of ``build/eco/6_final.v`` with the new chain list passed on all
+eight chains (chain 1 is 8 flops longer, chains 3 and 4 are 4 longer). The
+egress window at the pins was 3.530 to 6.090 ns at slow and 1.254 to
+2.605 ns at fast, against 1.05 to 6.474 ns. The four-state reset check was
+not run on the patched RTL, and no bench run covers a collision on a
+forced lane.
 
 Make targets
 ------------
@@ -171,167 +322,8 @@ Make targets
      - ``signoff run signoff/neap_tsi_eco.toml --only lock,design,bench``
    * - ``eco-signoff``
      - the whole sign-off of ``neap_tsi_eco``
-
-Instance change
----------------
-
-The sign-off configuration signoff/neap_tsi_eco.toml computes the change
-from the frozen figures as ``(cells_added + cells_removed + cells_moved) /
-placed_cells`` with a limit of 2%. Its ``[frozen]`` table also holds the
-outline, the pins and their order, the ports, the place of every frozen
-cell and the clock tree, with the force registers and their leaf buffers
-excepted. The script prints its own count, fill aside and against the
-frozen cell count, in ``build/eco/reports/6_eco_change_placed.txt`` after
-the repair and in ``6_eco_change.txt`` at the end.
-
-The figures in this section and the next come from a development run on a globally routed copy
-of the clock-tree database (``5_1_cts.odb``), because the frozen
-``6_final.odb`` did not exist yet. The run stopped at its checkpoint
-``build/eco/6_2_eco_grt.odb``, ahead of detailed routing. They will move when the script runs on
-the frozen route, mostly by the hold buffers and antenna diodes that the
-final wires need.
-
-.. list-table::
-   :header-rows: 1
-
-   * - cells
-     - count
-   * - frozen standard cells
-     - 29,530
-   * - added: 16 flops, 16 tie cells, 4 muxes, 32 OR gates, 4 force
-       buffers, 4 clock buffers, 4 scan-enable buffers
-     - 80
-   * - added by ``repair_design`` (3) and hold repair (2)
-     - 5
-   * - removed
-     - 0
-   * - moved
-     - 0
-   * - resized
-     - 0
-   * - placed cells after the ECO
-     - 29,615
-   * - change, as the sign-off goal computes it
-     - 0.287% (limit 2%)
-
-Timing
-------
-
-Worst slack in ns from the flow's own timer on placement parasitics,
-before the edit and after the repair, in the same session setup as the
-frozen stage reports:
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock, corner
-     - setup before
-     - setup after
-     - hold before
-     - hold after
-   * - CCLK slow
-     - 0.142
-     - 0.142
-     - 0.094
-     - 0.094
-   * - CCLK fast
-     - 2.525
-     - 2.525
-     - 0.064
-     - 0.060
-   * - ICLK slow
-     - 0.882
-     - 0.882
-     - 0.086
-     - 0.086
-   * - SCLK slow
-     - 0.230
-     - 0.230
-     - 0.203
-     - 0.203
-
-Before repair, the new scan hops inside the force delay line held by only
-0.036 ns at the fast corner, and hold repair added two delay buffers
-there. The new paths have wide setup margins: 6.72 ns from the map
-capture to ``r3_force`` and 5.73 ns from ``lane_force`` to the merge
-registers at the slow corner.
-
-What was run
-------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - result
-   * - ``signoff run signoff/neap_tsi_eco.toml --only lock,design,bench``
-       on the patched copy
-     - PASS, 10 runs with ``force_ais``
-   * - ``force_ais`` on the frozen RTL
-     - fails, as it must
-   * - ``--only coverage,mutants`` on the patched copy
-     - PASS: lines 99.5%, branches 98.7%, mutants 26 of 30 and 20 of 20
-   * - model ``--check`` in the copy
-     - MODEL CHECK PASS (25 files)
-   * - scan shift simulation of the checkpoint's netlist with the new chain
-       list
-     - SCAN SHIFT PASS, 8 chains (four of them 4 flops longer)
-   * - ``--only gatesim`` on the ECO's synthesized netlist and the
-       checkpoint's netlist
-     - PASS, all 10 runs from three random starts and from all ones
-   * - ``--only equiv,structure,crossings`` on the ECO's globally routed
-       database (``-D eco_db=6_2_eco_grt``)
-     - PASS: 5,652 register next states, 38 outputs and 1,836 macro inputs
-       proved equal to the ECO's synthesized netlist
-   * - ``--only rtl`` on the same database
-     - PASS against the patched RTL
-   * - ``--only frozen,placement,goals`` on the same database, against its
-       start (``-D start_db=``)
-     - frozen 7 of 7 and placement passed, instance change 0.287%; the
-       bench goals were not measured in that run
-   * - ``signoff run signoff/neap_tsi_eco.toml --only size``
-     - PASS, 16,409 synthesized cells
-   * - ``signoff run signoff/neap_tsi_eco.toml --early`` on the ECO's globally
-       routed database
-     - PARTIAL, with lock, sdc, constrained and exceptions passed
-   * - ``signoff validate`` of the ECO configuration
-     - valid
-
-The development run above stopped ahead of detailed routing, because the
-frozen ``6_final.odb`` did not exist yet. The section below gives the ECO
-on the frozen chip.
-
-
-Result on the frozen chip
--------------------------
-
-``make signoff`` from a clean checkout (run record r09, commit ba61487)
-ran the script on the frozen routed database of that run. The incremental
-detailed route converged to no router marker.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - value
-   * - frozen standard cells
-     - 30,734
-   * - cells added (the script's count after routing, antenna diodes
-       included)
-     - 88
-   * - cells removed, moved, resized
-     - 0, 0, 0
-   * - instance change, the script's count
-     - 0.29% (limit 2%)
-   * - cells added, as the frozen check counts them
-     - 87
-   * - instance change, goal ``eco_instance_change_pct``
-     - 0.282% (limit 2%), passed
-   * - CCLK setup, slow, flow timer after the ECO
-     - +1.121 ns (frozen +1.195)
-   * - CCLK hold, fast, flow timer after the ECO
-     - +0.094 ns (frozen +0.049)
-
-The whole sign-off of ``neap_tsi_eco`` in that run, DRC and LVS of the
-ECO's own filled GDS among them, gave SIGNOFF PASS (run record r09). No bench run covers a collision on a
-forced lane.
+   * - ``eco-changes``
+     - the cell table and both instance counts above, from the two final
+       databases as they stand (``ECO_CHANGES_FROZEN`` and
+       ``ECO_CHANGES_DB`` name others). It fails if a database is missing
+       or if the two share no instance.

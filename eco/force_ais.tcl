@@ -44,13 +44,29 @@ proc legalize_changed {block frozen} {
 }
 
 # Instance change against the frozen chip
+# Every standard cell but fill is counted against the frozen count. Antenna
+# diodes have no signal output and are listed apart, because the sign-off
+# frozen check leaves them out as it does fill.
+proc has_signal_output {master_name} {
+  foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc report_change {frozen cells report} {
   set added 0
   set moved 0
   set resized 0
+  set diodes_added 0
+  set diodes_moved 0
   dict for {name now} $cells {
+    set diode [expr {![has_signal_output [lindex $now 0]]}]
     if {![dict exists $frozen $name]} {
       incr added
+      incr diodes_added $diode
       continue
     }
     lassign [dict get $frozen $name] master location
@@ -59,22 +75,30 @@ proc report_change {frozen cells report} {
     }
     if {[lindex $now 1] ne $location} {
       incr moved
+      incr diodes_moved $diode
     }
   }
   set removed 0
+  set diodes_removed 0
   dict for {name was} $frozen {
     if {![dict exists $cells $name]} {
       incr removed
+      incr diodes_removed [expr {![has_signal_output [lindex $was 0]]}]
     }
   }
   set start [dict size $frozen]
   set change [expr {100.0 * ($added + $removed + $moved) / $start}]
-  set line [format "frozen cells %d, added %d, removed %d, moved %d, resized %d, change %.2f%% against 2%%" \
-    $start $added $removed $moved $resized $change]
+  set lines [list \
+    [format "frozen cells %d, added %d, removed %d, moved %d, resized %d, change %.3f%% of the frozen cells against 2%%" \
+      $start $added $removed $moved $resized $change] \
+    [format "cells without a signal output (antenna diodes): %d added, %d removed, %d moved" \
+      $diodes_added $diodes_removed $diodes_moved]]
   set file [open $report w]
-  puts $file $line
+  foreach line $lines {
+    puts $file $line
+    puts "eco: $line"
+  }
   close $file
-  puts "eco: $line"
 }
 
 remove_fillers
