@@ -22,6 +22,8 @@ help:
 
 include flow/flow.mk
 include eco/eco.mk
+include scripts/eco_changes.mk
+include scripts/pad_list.mk
 
 check-tools:
 	@for tool in signoff openroad yosys verilator iverilog sby python3 klayout; do \
@@ -75,22 +77,8 @@ ci: check-tools
 clean:
 	rm -rf build/*
 
-# Hand-off views of the final chip: one session a corner
-VIEWS_OUT := build/views
-views: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds
-	@mkdir -p $(VIEWS_OUT)
-	for corner in slow typ fast; do \
-	  case $$corner in \
-	    slow) libs="$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(PAD_SLOW_LIBS)";; \
-	    typ) libs="$(CELL_TYP_LIB) $(SRAM_TYP_LIBS) $(PAD_TYP_LIBS)";; \
-	    fast) libs="$(CELL_FAST_LIB) $(SRAM_FAST_LIBS) $(PAD_FAST_LIBS)";; \
-	  esac; \
-	  IHP_PLATFORM=$(IHP_PLATFORM) FLOW_INPUT=$(FLOW_OUT)/6_final.odb VIEW_CORNER=$$corner VIEW_OUT=$(VIEWS_OUT) \
-	    VIEW_LIBS="$$libs" VIEW_SDC=$(FLOW_SDC) \
-	    openroad -no_init -no_splash -exit -threads $(THREADS) -log $(VIEWS_OUT)/views_$$corner.log flow/scripts/views.tcl || exit 1; \
-	done
-	cp $(FLOW_OUT)/6_final.gds $(VIEWS_OUT)/neap_tsi.gds
-	cp constraints/neap_tsi_func.sdc constraints/neap_tsi_shift.sdc $(VIEWS_OUT)/
+# Hand-off views of both levels
+include flow/handoff.mk
 
 # Full sign-off: the chip from a clean build to GDS, the command, then the
 # project's own checks on the final database
@@ -116,4 +104,6 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory pad-list eco-changes final-picture || status=1; \
 	exit $$status
