@@ -24,7 +24,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan macros pdn global_place place picture FORCE
+.PHONY: synth floorplan macros pdn global_place place picture final-picture congestion-map FORCE
 
 # Synthesis
 SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) flow/config.mk flow/views.mk
@@ -229,6 +229,23 @@ picture: $(FLOW_OUT)/4_place.def
 	PICTURE_LEFS="$(TECH_LEF_FILE) $(CELL_LEF_FILE) $(SRAM_LEFS) $(PAD_LEFS)" \
 	  PICTURE_DEF=$< PICTURE_FILE=$(FLOW_PICTURE) PICTURE_HEIGHT=$(FLOW_PICTURE_HEIGHT) \
 	  klayout -zz -r flow/scripts/picture.py
+
+# Picture of the final routed chip
+FINAL_PICTURE ?= $(FLOW_OUT)/6_final.png
+
+final-picture: $(FLOW_OUT)/6_final.odb
+	PICTURE_LEFS="$(TECH_LEF_FILE) $(CELL_LEF_FILE) $(SRAM_LEFS) $(PAD_LEFS)" \
+	  PICTURE_DEF=$(FLOW_OUT)/6_final.def PICTURE_FILE=$(FINAL_PICTURE) PICTURE_HEIGHT=$(FLOW_PICTURE_HEIGHT) \
+	  klayout -zz -r flow/scripts/picture.py
+
+# Routing demand per global-route cell, as a table and a picture
+CONGESTION_PICTURE ?= $(FLOW_OUT)/reports/5_2_grt_demand.png
+
+congestion-map: $(FLOW_OUT)/5_2_grt.odb
+	CONGESTION_DB=$< CONGESTION_CSV=$(FLOW_OUT)/reports/5_2_grt_demand.csv \
+	  openroad -no_init -no_splash -exit flow/scripts/congestion.tcl
+	CONGESTION_CSV=$(FLOW_OUT)/reports/5_2_grt_demand.csv CONGESTION_PNG=$(CONGESTION_PICTURE) \
+	  klayout -zz -r flow/scripts/congestion_map.py
 
 ifneq ($(FLOW_SCAN),)
 include $(FLOW_SCAN)
