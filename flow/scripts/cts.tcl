@@ -13,6 +13,25 @@ set_routing_layers -signal Metal2-Metal5
 # gates. Clusters of 150 um with a buffer every 300 um took a third fewer
 # buffers than 60 um clusters with a buffer every 100 um, with 0.4 ns less
 # mean ICLK latency and a smaller spread.
+# Test clock taps
+# In test mode the ICLK and SCLK trees take cclk through their muxes. The
+# muxes' test inputs are taken off the cclk net while the trees are built
+# and joined to the pad's net ahead of the CCLK root afterwards, so all three
+# trees start at the cclk pad. Left on the net, each test input became a
+# leaf of the CCLK tree, and both trees were clocked a whole CCLK insertion
+# late in shift mode.
+set block [ord::get_db_block]
+set test_taps {}
+foreach mux {u_core.u_iclk_mux.u_cell u_core.u_sclk_mux.u_cell} {
+  set inst [$block findInst $mux]
+  if {$inst eq "NULL"} {
+    error "no clock mux $mux"
+  }
+  set pin [$inst findITerm A1]
+  lappend test_taps [list $pin [$pin getNet]]
+  $pin disconnect
+}
+
 repair_clock_inverters
 clock_tree_synthesis \
   -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
@@ -24,6 +43,16 @@ clock_tree_synthesis \
   -repair_clock_nets
 connect_supplies
 
+foreach tap $test_taps {
+  lassign $tap pin net
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} {
+    error "test clock net [$net getName] is no longer driven by its pad"
+  }
+  $pin connect $net
+  puts "cts: [[$pin getInst] getName]/A1 joined to [$net getName] at the cclk pad"
+}
+
 # Fanout of the top levels
 # A compact gated branch gets H-tree levels shorter than the buffer
 # distance, which stay unbuffered, so its root buffer drives all of its leaf
@@ -31,7 +60,6 @@ connect_supplies
 # buffer's loads are split by position into groups of at most 8, each behind
 # a buffer of the root's cell. The branch is one level deeper, and repair
 # below sees the added latency.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set split 0
 foreach net [$block getNets] {
@@ -93,6 +121,109 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latency balance across clock gates
+# The tree builder gives each clock a subtree for its ungated registers
+# (clkbuf_regs_*) beside a tree to its clock gates, and the gates' own
+# subtrees come out two to five buffers deep. Their mean latencies spread
+# over most of a nanosecond, while the builder inserts no delay buffers
+# (CTS-0033). The spread costs the copy-to-copy self-test paths and
+# the macro hold budgets. Each gate or register subtree that is early gets
+# one clock buffer at its input in each round, until its mean is within the tolerance
+# of the target, the 90th percentile of the gate means of its clock. A few
+# deep subtrees stay later than that, which keeps the buffer count down.
+proc subtree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[subtree_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $sinks
+}
+
+proc gate_latencies {} {
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      set input CLK
+      set output [$inst findITerm GCLK]
+    } elseif {[string match clkbuf_regs_* [$inst getName]]} {
+      set input A
+      set output [$inst findITerm X]
+    } else {
+      continue
+    }
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
+    set input_pin [sta::find_pin "[$inst getName]/$input"]
+    set clocks [lsort [lmap clock [get_property $input_pin clocks] {get_name $clock}]]
+    set sum 0.0
+    set count 0
+    foreach pin [subtree_sinks [$output getNet]] {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+    if {$count > 0} {
+      lappend rows [list $inst $clocks [expr {$sum / $count}] $input_pin]
+    }
+  }
+  return $rows
+}
+
+set balance_tolerance 0.06
+set balance_cell [lindex [get_lib_cells */sg13g2_buf_2] 0]
+set balanced 0
+for {set round 0} {$round < 10} {incr round} {
+  set rows [gate_latencies]
+  set means [dict create]
+  foreach row $rows {
+    lassign $row inst clocks mean
+    dict lappend means $clocks $mean
+  }
+  if {$round == 0} {
+    set target [dict create]
+    dict for {clocks values} $means {
+      set values [lsort -real $values]
+      dict set target $clocks [lindex $values [expr {int(0.9 * ([llength $values] - 1))}]]
+    }
+  }
+  set early {}
+  foreach row $rows {
+    lassign $row inst clocks mean input_pin
+    if {$mean < [dict get $target $clocks] - $balance_tolerance} {
+      lappend early $input_pin
+    }
+  }
+  puts [format "cts: balance round %d, %d of %d gates early" $round [llength $early] [llength $rows]]
+  if {[llength $early] == 0} {
+    break
+  }
+  foreach input_pin $early {
+    incr balanced
+    set made [insert_buffer -buffer_cell $balance_cell -load_pins $input_pin \
+      -buffer_name clkbuf_balance_$balanced -net_name clknet_balance_$balanced]
+    set buffer [$block findInst [get_full_name $made]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $balanced balance buffers at clock gate inputs"
+connect_supplies
+detailed_placement
 estimate_parasitics -placement
 write_stage_summary 5_1_cts_tree
 

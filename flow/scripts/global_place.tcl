@@ -10,7 +10,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # Timing-driven mode is left off, since scan insertion on this kit needs the
 # placer without it.
-global_placement -routability_driven -density 0.60
+global_placement -routability_driven -density 0.65
 
 # Three-state pad registers
 # The placer pulls the MISO and interrupt registers towards the register
@@ -44,6 +44,39 @@ foreach pad [$block getInsts] {
     $register setLocation $x $y
     puts [format "global_place: %s moved beside %s" [$register getName] [$pad getName]]
   }
+}
+
+# Egress launch registers
+# Each out_* pad is driven through a delay line fixed at the east end of the
+# centre channel. On the narrow core the placer spread the launch registers
+# up to 330 um west of their lines, and repair must then buffer a net whose
+# load is a do-not-touch delay cell, which it refuses (RSZ-3006). Each launch
+# register is moved to the row of its line, just west of the first stage.
+foreach pad [$block getInsts] {
+  if {![string match sg13g2_IOPadOut* [[$pad getMaster] getName]]} {
+    continue
+  }
+  set first ""
+  set net [[$pad findITerm c2p] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![[$driver getInst] isDoNotTouch]} {
+      break
+    }
+    set first [$driver getInst]
+    set net [[$first findITerm A] getNet]
+  }
+  if {$first eq "" || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} {
+    continue
+  }
+  set register [$driver getInst]
+  set first_box [$first getBBox]
+  $register setLocation [expr {[$first_box xMin] - 2 * [[$register getMaster] getWidth]}] [$first_box yMin]
+  puts [format "global_place: %s moved beside %s" [$register getName] [$first getName]]
 }
 
 write_db $::env(FLOW_OUTPUT)

@@ -22,15 +22,15 @@ set macro_slots {
 # space between bands, in um.
 set bands {
   {A   R0}
-  {CT  130.0}
+  {CT  100.0}
   {B   MX}
   {back 20.0}
   {M0  R0}
-  {centre 780.0}
+  {centre 860.0}
   {M1  MX}
   {back 20.0}
   {A'  R0}
-  {CB  130.0}
+  {CB  100.0}
   {B'  MX}
 }
 

@@ -204,21 +204,66 @@ for {set k 1} {$k < $chain_count} {incr k} {
 }
 lappend cuts $total
 
-set chains {}
+set chain_units {}
 set chain {}
 set count 0
 set k 0
 foreach unit $sequence {
-  lappend chain {*}$unit
+  lappend chain $unit
   incr count [llength $unit]
   if {$count == [lindex $cuts $k]} {
-    lappend chains $chain
+    lappend chain_units $chain
     set chain {}
     incr k
   }
 }
-if {[llength $chains] != $chain_count} {
-  error "cut the flops into [llength $chains] chains instead of $chain_count"
+if {[llength $chain_units] != $chain_count} {
+  error "cut the flops into [llength $chain_units] chains instead of $chain_count"
+}
+
+# Order along each chain
+# Every chain enters from its in_data pad on the west edge and leaves by its
+# out_data pad on the east edge. Each run of one clock domain is walked west
+# to east as a serpentine of square tiles, and within a tile the flops of
+# one clock net (one clock gate) are taken together. A hop between two
+# gates' subtrees carries their skew on a bare Q to SCD wire: with the flops
+# walked by position alone, most shift-mode hold repair fell on such hops,
+# and with each gate's flops walked as one group the chains grew fourfold.
+# The domain order, and with it the lockup latches, stays as cut.
+set tile 40.0
+set chains {}
+foreach units $chain_units {
+  set segments {}
+  set segment {}
+  foreach unit $units {
+    if {[llength $segment] > 0 && $domain_of([lindex $segment end 0]) ne $domain_of([lindex $unit 0])} {
+      lappend segments $segment
+      set segment {}
+    }
+    lappend segment $unit
+  }
+  lappend segments $segment
+  set chain {}
+  foreach segment $segments {
+    set x_min [tcl::mathfunc::min {*}[lmap unit $segment {set x_of([lindex $unit 0])}]]
+    set y_min [tcl::mathfunc::min {*}[lmap unit $segment {set y_of([lindex $unit 0])}]]
+    set keyed {}
+    foreach unit $segment {
+      set first [lindex $unit 0]
+      set column [expr {int(($x_of($first) - $x_min) / $tile)}]
+      set row [expr {int(($y_of($first) - $y_min) / $tile)}]
+      set along [expr {$column % 2 ? -$row : $row}]
+      set within [expr {$column % 2 ? -$y_of($first) : $y_of($first)}]
+      lappend keyed [list $column $along [$clock_of($first) getName] $within $unit]
+    }
+    set keyed [lsort -real -index 3 $keyed]
+    set keyed [lsort -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    foreach entry [lsort -integer -index 0 $keyed] {
+      lappend chain {*}[lindex $entry 4]
+    }
+  }
+  lappend chains $chain
 }
 
 proc distance {x0 y0 x1 y1} {

@@ -1,8 +1,11 @@
 # Libraries, parasitics and common floorplan dimensions for every stage
 
 # Macro halo and the width of the vertical routing strips beside the macros
+# The strips are what the 52% outline leaves beside two data macros and the
+# 40 um gap between them, and lie within the halos. Wires that cross a
+# macro row pass there and through the gap (run record r10).
 set macro_halo 20.0
-set routing_strip 80.0
+set routing_strip 16.9
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {

@@ -10,13 +10,12 @@ set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
 set_routing_layers -signal Metal2-Metal5
 
-# In test mode the ICLK and SCLK trees hang below a CCLK leaf through their
-# clock muxes, so their registers are clocked about 1.6 ns after the CCLK
-# registers and 3.3 ns after the cclk pin at the slow corner. Inputs that
-# the tester may change right after the edge, and paths from CCLK registers
-# into those trees, need delay that the functional repair never adds. The
-# margin covers the change from placement estimates to extracted wires on
-# these long input wires.
+# In test mode all three trees start at the cclk pad, so the line-clock and
+# SPI registers are clocked as late as in normal operation, while the tester
+# may change inputs right at the shift edge (minimum input delay 0 against 1.0
+# ns in normal operation). Those inputs need delay that the functional repair
+# never adds. The margin covers the change from placement estimates to
+# extracted wires on these long input wires.
 estimate_parasitics -placement
 write_stage_summary 5_1_shift_first
 set margin 0.15
@@ -50,8 +49,9 @@ for {set round 0} {$round < 16} {incr round} {
   puts "shift_hold: round $round, [dict size $pins] input endpoints given a delay cell"
 }
 
-# Everything else, with the margin above
-repair_timing -hold -hold_margin $margin -verbose
+# Everything else, with the functional repair's margin, since these paths
+# are short register-to-register wires
+repair_timing -hold -hold_margin 0.08 -verbose
 connect_supplies
 
 detailed_placement
