@@ -533,6 +533,21 @@ three sources are asynchronous. Every crossing is one of these:
 Each crossing is bounded by ``set_max_delay -datapath_only`` of at most
 10 ns with hold false.
 
+The CCLK tree feeds 3,175 registers and the ten macros, every register
+through a clock gate or the tree's own register branch. Its skew is
+budgeted from two figures under Timing budgets. The data macro read leaves
+about 1.7 ns at slow for wire and clock skew, the read data wire to the
+copy's capture bank (under 150 um, one buffer) takes about 0.4 ns, and half
+of the remaining 1.3 ns is kept for the step from estimated to extracted
+wires. The macro inputs need 0.41 ns of hold at fast, and skew at fast adds
+to that on every macro pin, so about 0.4 ns keeps the hold repair near its
+budget. The target is therefore 0.65 ns at slow and 0.40 ns at fast across
+the CCLK registers, and 0.40 ns across the macros at slow, measured by
+scripts/clock_report.tcl on the final chip. After the tree is built, the
+flow gives each early gate subtree, and each tree's register branch,
+clock buffers at its input until its mean latency is within 60 ps of the
+90th percentile of its clock.
+
 Elastic store pointers
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -629,23 +644,29 @@ In test mode:
   ``scan_en`` on its test enable;
 * ``spi_miso`` is always driven, since the tester selects no frame.
 
-In test mode the ICLK and SCLK trees hang below a CCLK leaf through their
-muxes, so their registers are clocked about 1.6 ns after the CCLK registers
-and 3.3 ns after the ``cclk`` pin at the slow corner. An input that the
-tester changes right after the clock edge must not reach them first, and
-the flow therefore repairs hold in shift mode too, on the shift
-constraints, after the clock tree. The ingress inputs then carry about 6 ns
-of delay cells at slow, which the 12.86 ns line period can spare beside the
-5.5 ns input budget. The MISO and interrupt registers sit at the core edge
-under their pads, since MISO leaves on the falling test clock edge with
-only 10 ns to reach the tester.
+In test mode the test inputs of the two clock muxes are joined to the
+``cclk`` pad net ahead of the CCLK tree, so all three trees start at the
+pad. Their registers are then clocked as late as in normal operation, about
+2 ns after the ``cclk`` pin at the slow corner. The tester may change an
+input right at the shift edge (minimum input delay 0 against 1.0 ns in
+normal operation), so the flow repairs hold in shift mode too, on the
+shift constraints, after the clock tree. Each ingress input then carries
+about six delay cells at its register pin, which the 12.86 ns line period
+can spare beside the 5.5 ns input budget. The MISO and interrupt registers
+sit at the core edge under their pads, since MISO leaves on the falling
+test clock edge with only 10 ns to reach the tester.
 
 Every register bank with a load enable sits behind a clock gate. Scan flops
 and the chain outputs are inserted after synthesis.
 
-The flow stitches the chains by location. Each chain takes the falling-edge
-SCLK registers first and then walks each clock tree in horizontal strips,
-and the eight chains are cut to equal lengths (714 or 715 registers). A
+The flow stitches the chains by location. The falling-edge SCLK registers
+come first, then each clock tree, and the eight chains are cut to equal
+lengths (714 or 715 registers). Within each tree a chain walks west to
+east, from its scan-in pad to its scan-out pad, over 40 um tiles, and
+within a tile it takes the registers of one clock gate together. A hop
+between two gates' subtrees carries their skew on a bare scan wire, and
+with registers walked by position alone most shift-mode hold repair fell
+on such hops (run record r10). A
 lockup latch (sg13g2_dllrq_1, open while the launching clock is low) sits
 wherever a chain passes from one tree or edge to another. A chain whose
 first register is on the CCLK or SCLK tree also starts with a latch that is
@@ -662,12 +683,20 @@ Floorplan
 
 The 40 pads of the west and east rows set the die height. With 80 um pads,
 180 um corners, 70 um bond pads and the 70 um seal-ring offset, the die is
-about 3.84 mm tall, a little more where I/O fillers separate the supply
-pads, and the core about 3.15 mm. The core width is the larger of the width
-that gives 52% starting utilization and the narrowest width at which two
-data macros fit side by side with vertical routing strips on both sides
-(about 1.03 mm). The macros bind (see Size), so the core is near 3:1 and
-the starting utilization comes out well below 52%.
+3.92 mm tall and the core 3,224 um. The 52% starting utilization sets the
+core width: 482,623 um2 of cells with scan flops over the area that the
+macros and their 20 um halos leave free gives a core 907.2 um wide and a
+die of 1,598 x 3,920 um. The core is a tall rectangle of 3.55 to 1.
+
+Two data macros side by side with the 40 um double halo between them take
+873.3 um, so 16.9 um is left on each side. Those strips lie inside the
+halos and hold no cells. Wires that cross a macro row pass through the
+strips and through the gap between the two macros, and Metal5 crosses the
+macros. On the placed chip 136 wires cross the upper row B, 120 the map
+row M0, 77 the map row M1 and 107 the lower row A'. The two strips and the
+gap offer 74 um of Metal2 and Metal4, about 300 tracks, so those rows run
+at under half of their vertical tracks. The map rows leave 61 um beside
+each side of the map macro.
 
 .. list-table:: Bands from top to bottom
    :header-rows: 1
@@ -706,27 +735,28 @@ the starting utilization comes out well below 52%.
      - MX, pins up
 
 Each copy sits in its own half of a channel between its two banks, so read
-data travels less than 150 um. Only Metal5 crosses a macro, so vertical
-traffic uses the west and east strips, split by side: copies 0 and 2 take
-their write bus, map entries and lane bytes through the west strip, copies
-1 and 3 through the east strip. The longest such path, from the centre to
-the far copy, is about 1.3 mm, and it is the one-cycle path named in the
-requirements' risks.
+data travels less than 150 um. Only Metal5 crosses a macro. The write bus,
+the self-test bus and the clock reach both copies of a channel and take
+the gap between the two banks, while each copy's read address and lane
+bytes take the strip on its own side. The longest such path, from the
+centre to the far copy, is about 1.3 mm, and it is the one-cycle path
+named in the requirements' risks.
 
 The ingress capture bank and the ingress store sit at the west end of the
 centre channel, the egress store and the launch bank at its east end, so
 each ICLK tree stays small and the spokes to the pads are plain buffered
-wires. The SPI shift logic sits below the north pads. Macro halos are at
-least 20 um. Room for the ECO is kept in the centre channel beside the map
-capture banks.
+wires. Each egress launch register is placed beside its delay line. The SPI
+shift logic sits below the north pads. Macro halos are 20 um. Room for the
+ECO is kept in the centre channel beside the map capture banks.
 
-The channel heights were set from the first global route (run record r04).
-With a 450 um centre channel the centre logic filled its bins to 0.96 to
-1.08 of their area, spilled into the macro strips and left 13,639
-overflow after 30 congestion passes, while about 455 um above and below the
-macro stack stayed empty. The centre channel is therefore 780 um, CT and CB
-130 um, and backing macros 20 um apart. The margins above and below the
-stack shrink to about 62 um, which still holds the core ring.
+The channel heights come from global routes (run records r04 and r10). The
+centre channel holds most of the logic and sets the congestion, while the
+strips stay below half of their tracks. With a 780 um centre channel, CT
+and CB 130 um and a placement density of 0.60, the narrow core spread logic
+into the copy channels and the margins and left 21,384 overflow. The
+centre channel is therefore 860 um, CT and CB 100 um, backing macros 20 um
+apart, and global placement runs at a density of 0.65. The margins above
+and below the stack are about 63 um, which holds the core ring.
 
 
 Power
