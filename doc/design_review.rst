@@ -7,7 +7,8 @@ finding below was checked and the specification was changed before the RTL
 was written. A second reading of the plan gave findings S1 to S5, which are
 folded into the specification in the same way. Findings F1 to F4 came from
 the first full sign-off run (run record r06) and changed the RTL or the
-flow before RTL freeze. The last column names the
+flow before RTL freeze, and F5 and F6 from the outline work of run record
+r10. The last column names the
 testbench run (``+test=NAME``), proof or flow run that covers the case.
 
 .. list-table::
@@ -91,9 +92,11 @@ testbench run (``+test=NAME``), proof or flow run that covers the case.
      - 52% starting utilization needs a core narrower than two data
        macros.
      - serious
-     - The width stays at what the macros need, and the miss is carried
-       open with its figure.
-     - floorplan check prints utilization and aspect ratio
+     - Withdrawn. Two 1024x32 macros with their 40 um double halo take
+       873.3 um and 52% needs 907.2 um. What did not fit were two 80 um
+       routing strips, a setting that the wires across the macro rows do
+       not need. The core is 907.2 um wide with 16.9 um strips.
+     - floorplan check (51.9%), global route of run record r10
    * - R11
      - The 1024x64 data pins need 1.05 to 1.11 ns of hold at slow, more
        than the 0.85 ns budgeted.
@@ -181,3 +184,19 @@ testbench run (``+test=NAME``), proof or flow run that covers the case.
      - The loads of each such buffer are split by position behind two new
        buffers after the tree is built.
      - sign-off electrical checks
+   * - F5
+     - On the 907.2 um core the r09 bands and a placement density of 0.60
+       spread the centre logic into the copy channels and margins: 21,384
+       global-route overflow and 43% more wire.
+     - serious
+     - Centre channel 860 um, copy channels 100 um, density 0.65, and scan
+       chains that keep one clock gate's registers together within 40 um
+       tiles (2,900 fewer shift hold buffers).
+     - global route of run record r10
+   * - F6
+     - In test mode the ICLK and SCLK trees hung below a CCLK leaf, a whole
+       CCLK insertion late.
+     - minor
+     - The muxes' test inputs join the ``cclk`` pad net after the trees are
+       built.
+     - shift-mode hold and setup at sign-off
