@@ -24,6 +24,7 @@ include flow/flow.mk
 include eco/eco.mk
 include scripts/eco_changes.mk
 include scripts/pad_list.mk
+include scripts/power_report.mk
 
 check-tools:
 	@for tool in signoff openroad yosys verilator iverilog sby python3 klayout; do \

@@ -762,13 +762,135 @@ and below the stack are about 63 um, which holds the core ring.
 Power
 -----
 
+The chip takes about 107 mW at the typical corner on a fully loaded line.
+About 69 mW of it is drawn from the 3.3 V I/O supply by the 38 output pads,
+which drive the 8 pF board load at the line rate, and about 38 mW from the
+1.2 V core supply. The output pads, not the core, set the chip's power.
+
+Every transition of an output pin takes 1/2 x C x V\ :sup:`2` = 1/2 x 8 pF x
+(3.3 V)\ :sup:`2` = 43.6 pJ from IOVDD, and the pad's driver takes about
+7.7 pJ more (its Liberty internal power, almost all of it on IOVDD). The
+line is scrambled, so a data or parity bit changes on half of the payload
+words, and 1,008 of the 1,080 words of a row are payload. Each of the 33
+data and parity pins therefore makes 0.5 x 1,008 / 1,080 x 77.76 MHz =
+36.3 million transitions a second. OCLK makes two a line cycle, 155.5
+million, and the other four outputs hardly move. The output pads take::
+
+   P = (N x a x f + 2 x f) x (1/2 x C x V^2 + E_driver)
+     = (33 x 0.467 x 77.76 MHz + 155.5 MHz) x (43.6 pJ + 7.7 pJ)
+     = 1.35 G/s x 51.3 pJ = 69 mW
+
+with a the transitions per line cycle of a data pin. The core part is the
+38 mW measured in run r09 below, on the same traffic.
+
+The figure includes the board load and the pad drivers on IOVDD at 3.3 V,
+and the core logic, clock trees, macros and the core side of the pads on
+VDD at 1.2 V, with leakage at 25 C. It leaves out glitches, because the
+workload runs on the netlist without delays, and it leaves out the devices
+that drive the ingress pins on the board, scan shift and the other
+corners. At the fast corner's 3.6 V I/O supply the output pads alone take
+about (3.6 / 3.3)\ :sup:`2` x 69 = 82 mW. The macro figure rests on the
+kit's Liberty model of the SRAM and is an estimate.
+
+.. list-table:: Power on the sustained workload, run r09 (commit ba61487), typ_1p20V_25C, mW
+   :header-rows: 1
+
+   * - group
+     - cells
+     - internal
+     - switching
+     - leakage
+     - total
+     - share
+   * - SRAM macros
+     - 10
+     - 13.34
+     - 0.00
+     - 0.005
+     - 13.34
+     - 13.2%
+   * - clock trees (buffers, inverters, gates, muxes, clock nets)
+     - 2,022
+     - 5.00
+     - 3.56
+     - 0.002
+     - 8.56
+     - 8.4%
+   * - registers (flops and latches)
+     - 5,725
+     - 10.25
+     - 0.40
+     - 0.004
+     - 10.66
+     - 10.5%
+   * - hold and delay cells
+     - 4,166
+     - 0.72
+     - 0.25
+     - 0.002
+     - 0.97
+     - 1.0%
+   * - other logic
+     - 18,609
+     - 1.17
+     - 3.46
+     - 0.003
+     - 4.63
+     - 4.6%
+   * - output pads, 8 pF board load
+     - 38
+     - 9.50
+     - 53.71
+     - 0.000
+     - 63.21
+     - 62.3%
+   * - input and supply pads
+     - 57
+     - 0.04
+     - 0.04
+     - 0.000
+     - 0.08
+     - 0.1%
+   * - total
+     - 30,627
+     - 40.02
+     - 61.41
+     - 0.015
+     - 101.44
+     - 100%
+
+The table comes from ``make power-report`` on the final database of r09 and
+its SPEF, with the activity of the sustained workload run on the final
+netlist (a SAIF of the whole 195 us run). The corner is the one at which
+the sign-off command reports its power figure. The groups must add up to
+the total of ``report_power`` within 1%, and the SAIF must give the
+activity of at least 95% of the pins, or the script fails. A cell that
+drives a clock net counts as clock tree, so the clock nets' switching is
+there too, while the three clock input pads and the OCLK pad stay with the
+pads.
+
+The run stays below the estimate because the egress bus carries payload
+only once the first row has crossed the chip, so the data pins average
+32.5 million transitions a second over the run instead of 36.3 million.
+The output pads' switching is exactly 1/2 x 8 pF x (3.3 V)\ :sup:`2` times
+the 1.233 billion transitions a second that the SAIF gives them, which
+shows that the pad figure is counted at the 3.3 V I/O supply. OpenSTA takes
+the macros' read-data pins for register outputs and drops their activity,
+so those 384 nets and the cells that they drive lack about 0.15 mW here.
+The sign-off figure of the same run, 101.6 mW, has them.
+
 The core ring is on TopMetal1 and TopMetal2 and is fed by the three VDD and
 three VSS pads on the north and south edges. The mesh is TopMetal1
 (vertical) and TopMetal2 (horizontal), with Metal1 rails, and Metal5
 stripes cross each macro's Metal4 supply pins. Signals stay on Metal1 to
-Metal5. We expect 40 to 80 mW. At 60 mA, straps of 5 um every 75 um fed
-from both ends drop under 1% along the core, so the 3% limit per rail
-leaves room for the ring, the vias and the rails.
+Metal5. The core draws about 32 mA (38.3 mW at 1.2 V), and in r09 the
+static drop was 6.2 mV on VDD and 6.1 mV on VSS (0.51%), against 3% per
+rail. Most of it builds up along the TopMetal1 straps between the north
+and south ends and the middle of the 3.2 mm core. The 1,033 um core of r09
+has 13 to 14 straps of each net, so a strap carries about 2.3 mA. A 5 um
+strap of 3,224 um at 0.021 ohm per square is 13.5 ohm, and fed from both
+ends it drops I x R / 8 = 4 mV at its middle. The ring and the pad
+connections add about 2 mV.
 
 
 Timing budgets
