@@ -6,7 +6,9 @@ Neap-TSI is a SONET/SDH time-slot interchange for one direction of an STS-48 (ST
 
 ## Targets and results
 
-`make signoff` from a clean checkout of commit ba61487 (run record r09) gives **SIGNOFF PASS** for the frozen chip `neap_tsi` and for the ECO level `neap_tsi_eco`, and the project's own checks pass. One target of the specification is missed and stays open in signoff/pending: the starting utilization is 36.1% against 52%, because the two data macros side by side set the core width (design review R10). The design therefore meets every target but that one. RTL freeze is at commit d559289. Every figure below comes from run r09.
+The layout on main changed after the last recorded sign-off. Commit 8c8e18d puts the chip on the specification's outline: a core 907.2 um wide for 52% starting utilization, a die of 1,598 x 3,920 um (6,264,160 um2, against the outline goal of 6,270,000 um2), test clock taps at the `cclk` pad, scan chains walked by tile and clock gate, and a latency balance across the clock gates (run record r10). It routes globally with no overflow. Its clean `make signoff` run (run record r11) is not recorded yet, so this layout is not signed off.
+
+The table below is the last recorded sign-off: `make signoff` from a clean checkout of commit ba61487 (run record r09), on the earlier 1,724 um wide die, gave **SIGNOFF PASS** for `neap_tsi` and `neap_tsi_eco` and the project's own checks passed. That die misses the outline goal (6,758,080 um2) and the starting utilization (36.1%). RTL freeze is at commit d559289.
 
 | target | limit | measured |
 |---|---|---|
@@ -25,11 +27,20 @@ Neap-TSI is a SONET/SDH time-slot interchange for one direction of an STS-48 (ST
 | static IR drop per rail | 3% | 0.51% |
 | DRC with seal ring and fill | no marker | 0 |
 | LVS | clean | passed |
-| starting utilization | 52% | 36.1% (open) |
-| core aspect ratio | near 3:1 | 3.12 |
+| starting utilization | 52% | 36.1% (51.9% on the r10 outline) |
+| die area (outline goal) | at most 6,270,000 um2 | 6,758,080 um2 (6,264,160 um2 on the r10 outline) |
+| core aspect ratio | near 3:1 | 3.12 (3.55 on the r10 outline) |
 | ECO instance change | at most 2% | 0.282% (87 cells added as sign-off counts them, none moved or removed) |
 
-Closed: the specification, model, RTL, testbench, proofs, constraints, the flow to a routed, filled GDS with seal ring, the ECO, both sign-off levels, and CI (`make ci`, nine steps in under five minutes).
+Closed: the specification, model, RTL, testbench, proofs, constraints, the flow to a routed, filled GDS with seal ring, the ECO, the hand-off views of both levels, the pad list with board timing, the ECO record, the power breakdown, and CI (`make ci`, nine steps in under five minutes, from an empty build folder).
+
+Open: the sign-off of the r10 outline (run r11), the CCLK skew target of the specification (0.65 ns at slow; r09 measured 0.897 ns), and release 1.0.
+
+Exempted or unchecked:
+
+- Output pad capacitance. The kit's Liberty limits the pad pin of sg13g2_IOPadOut16mA to 2.10 pF at the slow corner (sg13g2_IOPadTriOut16mA 2.22 pF), below the specification's 8 pF board load, while the delay tables of those pins run to 15 pF (10 pF for the three-state pad). signoff/neap_tsi.toml therefore exempts the pad pins of every output pad from the capacitance check (`[[timing.macro_pin]]`), and their timing into 8 pF is still checked from the tables.
+- The hand-off SPEF is one extraction model for every corner, and the Liberty views were not read into another tool (doc/integration.rst lists what was not checked on each view).
+- The project's own checks run on the frozen chip only. The scan shift simulation and the egress window were run once by hand on the r09 ECO database and passed; the four-state reset check was not run on the patched RTL.
 
 ## Layout of the repository
 
@@ -55,7 +66,7 @@ The project needs the `signoff` command of this machine, which is the project's 
 
 The test command that CI runs is `make ci`: the lock, design and bench checks of `signoff`, coverage and mutants, the reference model's case files, the proofs, the four-state reset check, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan shift simulation.
 
-`make signoff` rebuilds the chip from a clean checkout to a GDS with seal ring and fill, runs `signoff run signoff/neap_tsi.toml` (both modes, every corner), then the project's own checks on the final database, then the ECO and `signoff run signoff/neap_tsi_eco.toml`. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. The own checks are:
+`make signoff` rebuilds the chip from a clean checkout to a GDS with seal ring and fill, runs `signoff run signoff/neap_tsi.toml` (both modes, every corner), then the project's own checks on the final database, then the ECO and `signoff run signoff/neap_tsi_eco.toml`, and last the hand-off views of both levels (`make views`, build/views/), the pad list (`make pad-list`), the ECO change table (`make eco-changes`) and the picture of the routed chip (`make final-picture`). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make congestion-map` draws the routing demand of the global route, and `make power-report` the power by group on the workload (about ten minutes, outside `make signoff`). The own checks are:
 
 | script | what it holds |
 |---|---|
