@@ -120,3 +120,23 @@ reasons.
      - 0 (DRC deck); LVS passed; SIGNOFF PASS at both levels
      - 30,734 (ECO 30,822)
      - 675,980
+   * - r10 52% outline, test clock taps, chains by tile and gate (b, final)
+     - 8c8e18d
+     - global route
+     - CCLK +0.659 (func slow, estimated)
+     - 0
+     - -0.068 (func fast, before post-route repair)
+     - 0
+     - not run
+     - 28,537
+     - 639,163
+   * - r10 48 um strips (a)
+     - r09 scripts
+     - global route
+     - CCLK +1.086, ICLK +0.830
+     - 0
+     - -0.080 (CCLK fast, before post-route repair)
+     - 0
+     - not run
+     - 31,398
+     - 691,055
