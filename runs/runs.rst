@@ -140,3 +140,13 @@ reasons.
      - not run
      - 31,398
      - 691,055
+   * - r11 clean run of the 52% outline (sign-off not finished in the session)
+     - 8c8e18d
+     - final database, flow timing, clock and egress scripts
+     - CCLK +0.643 (flow, slow)
+     - 0
+     - -0.091 (flow, fast, 128 scan paths)
+     - 0
+     - 0 (router); DRC not finished
+     - 28,766
+     - 642,215
