@@ -96,6 +96,28 @@ the flow in r09, so it is expected to fail hold on these paths. The fix is
 a scripted hold stage on the routed database after the last reroute, not
 yet written.
 
+Sign-off lines
+--------------
+
+Of the frozen level's checks, these had ended when this record was written
+(DRC, LVS, the IR drop, gatesim, mutants, the faults and the ECO level had
+not)::
+
+   PASS  equiv, crossings, constrained, exceptions, sdc, macros, grid, coverage
+   FAIL  electrical   7 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 13 pins over; worst u_core.u_copy1.u_bank1.u_macro/A_DIN[10] 3.274 ns (at most 0.5952)
+         fail capacitance/func/slow_1p08V_125C: 13 pins over; worst wire12310/X 385.7 fF (at most 300)
+   FAIL  slack        34 of 39 items passed
+         fail hold/func/fast_1p32V_m40C: -0.087169 ns, u_core.u_out_store.g_entry[34].value[6]$_DFF_P_/Q to u_core.u_out_store.g_entry[39].value[6]$_DFF_P_/SCD; 106 of 12511 endpoints miss
+         fail output_setup/shift/slow_1p08V_125C: -0.43242 ns, u_core.u_spi.miso$_DFF_NN0_/Q to spi_miso
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/typ_1p20V_25C: 493.38 ps (at most 150), u_core.u_spi.shift_in[25]$_DFF_PN0_/CLK; 38 of 5725 pins over
+
+The hold misses are the scan paths above. The macro pin slew and the wire
+buffers over 300 fF are on long nets to copy 1's upper bank, the MISO
+output and the SPI clock slew at typ were not traced in this session. Each
+stands in signoff/pending.
+
 The head latches of chains 1 to 4 stay, as in r10. Shift setup without
-borrowing, the sign-off figures of both levels, DRC and LVS of this layout
-were not obtained in this session.
+borrowing, DRC and LVS of this layout and the ECO level were not obtained
+in this session.
