@@ -6,7 +6,7 @@ Neap-TSI is a SONET/SDH time-slot interchange for one direction of an STS-48 (ST
 
 ## Targets and results
 
-The layout on main changed after the last recorded sign-off. Commit 8c8e18d puts the chip on the specification's outline: a core 907.2 um wide for 52% starting utilization, a die of 1,598 x 3,920 um (6,264,160 um2, against the outline goal of 6,270,000 um2), test clock taps at the `cclk` pad, scan chains walked by tile and clock gate, and a latency balance across the clock gates (run record r10). A clean `make signoff` of that commit (run record r11) reached the routed, filled database with 0 router markers, CCLK setup +0.643 ns at slow, the egress window inside its bounds and a CCLK skew of 0.708 ns at slow (target 0.65 ns). Its flow timing shows -0.091 ns of hold at fast on 128 scan paths between egress store entries, and its sign-off did not finish in the session, so this layout is not signed off. The picture above is the routed chip of r11.
+The layout on main changed after the last recorded sign-off. Commit 8c8e18d puts the chip on the specification's outline: a core 907.2 um wide for 52% starting utilization, a die of 1,598 x 3,920 um (6,264,160 um2, against the outline goal of 6,270,000 um2), test clock taps at the `cclk` pad, scan chains walked by tile and clock gate, and a latency balance across the clock gates (run record r10). A clean `make signoff` of that commit (run record r11) reached the routed, filled database with 0 router markers, CCLK setup +0.643 ns at slow, the egress window inside its bounds and a CCLK skew of 0.708 ns at slow (target 0.65 ns). Its sign-off did not finish in the session, and the checks that ended fail on this layout: hold at fast by 0.087 ns on 106 scan paths between egress store entries, `spi_miso` output setup in shift by 0.432 ns, slew on 13 pins of one far macro, and clock slew at typ on 38 SPI register clock pins (run record r11, rows in signoff/pending). This layout is not signed off. The picture above is the routed chip of r11.
 
 The table below is the last recorded sign-off: `make signoff` from a clean checkout of commit ba61487 (run record r09), on the earlier 1,724 um wide die, gave **SIGNOFF PASS** for `neap_tsi` and `neap_tsi_eco` and the project's own checks passed. That die misses the outline goal (6,758,080 um2) and the starting utilization (36.1%). RTL freeze is at commit d559289.
 
@@ -34,7 +34,7 @@ The table below is the last recorded sign-off: `make signoff` from a clean check
 
 Closed: the specification, model, RTL, testbench, proofs, constraints, the flow to a routed, filled GDS with seal ring, the ECO, the hand-off views of both levels, the pad list with board timing, the ECO record, the power breakdown, and CI (`make ci`, nine steps in under five minutes, from an empty build folder).
 
-Open: the sign-off of the outline layout (run r11 stopped before its verdict; a hold stage on the routed database is needed for the 128 scan paths), the CCLK skew target of the specification (0.708 ns at slow and 0.414 ns at fast in r11, against 0.65 and 0.40 ns), and release 1.0.
+Open: the sign-off of the outline layout (run r11 stopped before its verdict, with the misses above in signoff/pending), the CCLK skew target of the specification (0.708 ns at slow and 0.414 ns at fast in r11, against 0.65 and 0.40 ns), and release 1.0.
 
 Exempted or unchecked:
 
