@@ -53,6 +53,54 @@ foreach tap $test_taps {
   puts "cts: [[$pin getInst] getName]/A1 joined to [$net getName] at the cclk pad"
 }
 
+# Test clock buffer
+# Joined straight to the pad's net, the two test inputs lay up to 2.2 mm
+# from the cclk pad: the net carried 559 fF, its slew at the muxes was
+# 1.4 ns at slow, and the SCLK mux alone took 1.65 ns in shift mode, which
+# put spi_miso 0.432 ns past its shift budget (run r11). One buffer of the
+# trees' root cell, at the muxes' centre, now drives both test inputs from
+# the pad's net, so the test trees still start at the cclk pad.
+set test_pins {}
+set sum_x 0.0
+set sum_y 0.0
+foreach tap $test_taps {
+  set pin [lindex $tap 0]
+  lassign [$pin getAvgXY] found x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+  lappend test_pins [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+}
+set dbu [$block getDbUnitsPerMicron]
+set location [list [expr {$sum_x / [llength $test_taps] / $dbu}] [expr {$sum_y / [llength $test_taps] / $dbu}]]
+set made [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $test_pins -location $location \
+  -buffer_name cclk_test_buf -net_name cclk_test_net]
+[[[$block findInst [get_full_name $made]] findITerm X] getNet] setSigType CLOCK
+puts "cts: test inputs driven by cclk_test_buf at $location"
+
+# Pad buffer
+# The cclk pad's input cell drove the whole net to the CCLK root and the test
+# buffer, 0.39 pF at placement, and its 0.94 ns edge made each cell that it
+# drove slow: the test buffer took 1.25 ns of the shift-mode SCLK insertion.
+# A buffer of the same cell at the pad, on the core's edge, takes the net,
+# so the pad drives a short wire only. It is common to every CCLK register
+# and to both test trees, and changes no skew.
+set pad [$block findInst u_pad_cclk.u_cell]
+set pad_net [[$pad findITerm p2c] getNet]
+set pad_loads {}
+foreach iterm [$pad_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend pad_loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+lassign [[$pad findITerm p2c] getAvgXY] found pad_x pad_y
+set core [$block getCoreArea]
+set edge_y [expr {$pad_y < [$core yMin] ? [$core yMin] + 10 * $dbu : [$core yMax] - 10 * $dbu}]
+set location [list [expr {$pad_x / double($dbu)}] [expr {$edge_y / double($dbu)}]]
+set made [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pad_loads -location $location \
+  -buffer_name cclk_pad_buf -net_name cclk_pad_net]
+[[[$block findInst [get_full_name $made]] findITerm X] getNet] setSigType CLOCK
+puts "cts: [llength $pad_loads] loads of the cclk pad driven by cclk_pad_buf at $location"
+
 # Fanout of the top levels
 # A compact gated branch gets H-tree levels shorter than the buffer
 # distance, which stay unbuffered, so its root buffer drives all of its leaf
@@ -110,6 +158,104 @@ foreach net [$block getNets] {
   puts "cts: [$net getName] drove $count loads, split into $groups groups"
 }
 connect_supplies
+
+# Clock buffers far from their loads
+# The tree builder puts each level at a branch point of its sinks' bounding
+# box. The SCLK register tree has about 120 sinks south of the upper map
+# macro and two beside the SPI pads in the north, so its branch points fell
+# on the macros, and the legalizer moved 22 of its buffers into the channel
+# above copy 1, up to 1.3 mm from their registers (run r11: 38 SPI register
+# clock pins at 493 ps of slew at the typical corner). A tree buffer with two
+# or more loads whose loads' centre lies more than 400 um away is moved onto
+# that centre, leaves first, one level a pass. The CCLK leaves lay at most
+# 397 um from their loads' centre in r11 and met the clock slew limit, so
+# they stay where the builder put them; trunk buffers with one load stay too.
+proc relocate_clock_buffers {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved {}
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set count 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr loads
+        }
+      }
+      if {$loads < 2} {
+        continue
+      }
+      set inst [$driver getInst]
+      set box [$inst getBBox]
+      set centre_x [expr {$sum_x / $loads}]
+      set centre_y [expr {$sum_y / $loads}]
+      set distance [expr {(abs($centre_x - ([$box xMin] + [$box xMax]) / 2.0) + \
+        abs($centre_y - ([$box yMin] + [$box yMax]) / 2.0)) / $dbu}]
+      if {$distance <= $limit} {
+        continue
+      }
+      $inst setLocation [expr {int($centre_x - [$box getDX] / 2.0)}] [expr {int($centre_y - [$box getDY] / 2.0)}]
+      lappend moved [format "%s %.0f um" [$inst getName] $distance]
+      incr count
+    }
+    if {$count == 0} {
+      break
+    }
+  }
+  return $moved
+}
+set moved [relocate_clock_buffers 400.0]
+puts "cts: [llength $moved] clock buffers moved onto their loads' centre: [join $moved {, }]"
+
+# Early clock for the MISO register
+# spi_miso has the tightest output budget of the chip: in shift mode the
+# register launches on the falling cclk edge, the pad takes 4.34 ns into
+# 8 pF, and the external delay is 10 ns of the 40 ns period. The register
+# sits beside its pad in the north, on the last leaf of the SCLK register
+# tree, 1.22 ns below the mux. Its clock inverter now takes the mux output
+# through a buffer of its own at the mux, ahead of the register tree. The
+# hold repair below covers the paths into it from the later registers.
+set miso [$block findInst {u_core.u_spi.miso$_DFF_NN0_}]
+if {$miso eq "NULL"} {
+  error "no MISO register u_core.u_spi.miso"
+}
+set miso_clock [[$miso findITerm CLK] getNet]
+set miso_inverter [[$miso_clock getFirstOutput] getInst]
+if {![string match sg13g2_inv_* [[$miso_inverter getMaster] getName]]} {
+  error "the MISO register's clock is not driven by a clock inverter"
+}
+set mux [$block findInst u_core.u_sclk_mux.u_cell]
+set mux_net [[$mux findITerm X] getNet]
+set inverter_input [$miso_inverter findITerm A]
+$inverter_input disconnect
+$inverter_input connect $mux_net
+lassign [[$mux findITerm X] getAvgXY] found mux_x mux_y
+set made [insert_buffer -buffer_cell sg13g2_buf_16 \
+  -load_pins [sta::find_pin "[$miso_inverter getName]/A"] \
+  -location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]] \
+  -buffer_name miso_clock_buf -net_name miso_clock_net]
+[[[$block findInst [get_full_name $made]] findITerm X] getNet] setSigType CLOCK
+puts "cts: [$miso_inverter getName] of the MISO register taken off the register tree onto [get_full_name $made]"
+
+# Long clock wires
+# The builder's own wire repair leaves the nets from the cclk pad buffer to
+# the CCLK root and the test buffer at up to 2 mm. Repeaters go on every
+# clock net longer than 1,000 um; the resizer reads 1,471 um as the length
+# past which a repeater pays for itself with these cells.
+repair_clock_nets -max_wire_length 1000
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -14,15 +14,22 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # Parasitics of the routed wires
 # Extraction drops the router's patches at the macro pins, and the router
 # then rejects those wires (DRT-1010), so the wires are extracted in a
-# session of their own and read back as SPEF.
-set spef [string map {.odb.partial .spef} $::env(FLOW_OUTPUT)]
-exec env EXTRACT_DB=$::env(FLOW_INPUT) EXTRACT_SPEF=$spef \
-  openroad -no_init -no_splash -exit [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
-read_spef $spef
-write_stage_summary 5_4_post_route_first
+# session of their own, from a database on disk, and read back as SPEF.
+# Placement estimates are set up first, so that a net that the repair makes
+# or changes gets an estimate of its wire; without them the new nets counted
+# no wire at all (EST-0027), and in run r11 one-drive buffers were put on
+# 800 um nets to the copy 1 macros (slew 3.27 ns at slow).
+set spef_base [string map {.odb.partial ""} $::env(FLOW_OUTPUT)]
+proc read_extracted {db spef} {
+  exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef \
+    openroad -no_init -no_splash -exit [file join $::script_dir extract.tcl] >@ stdout 2>@ stderr
+  estimate_parasitics -placement
+  read_spef $spef
+}
+set ::script_dir [file dirname [info script]]
 
-# Pins of every net before the repair, with their cells, so that a resized
-# driver also marks its nets
+# Pins of every net, with their cells, so that a resized or moved driver
+# also marks its nets
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -35,97 +42,169 @@ proc net_pins {} {
   }
   return $pins
 }
-set before [net_pins]
 
-# Electrical repair on the extracted wires
-# Slew, capacitance and fanout are judged once more on the routed wires. It
-# runs ahead of the incremental global route, which cannot rebuild the nets
-# that took antenna diodes after detailed routing (RSZ-0074). Sign-off's own
-# extraction read up to 11% more load than this one on long nets driven by
-# small cells, hence the 20% margins.
-repair_design -slew_margin 20 -cap_margin 20
-
-# Repair
-# Only hold is repaired here. Setup repair on this database stops with
-# RSZ-0074, because the nets that took antenna diodes after detailed routing
-# no longer match their global routes. The extracted wires change the slews
-# at the macro inputs, whose hold time (up to 1.11 ns at the slow corner)
-# follows the slew. The egress bus is again left to the one-corner window
-# check.
-global_route -start_incremental
-set_false_path -to [get_clocks OCLK]
-repair_timing -hold -hold_margin 0.05 -verbose
-
-# A fast buffer ahead of a macro input sharpens the slew, which raises the
-# macro's hold time about as much as the buffer adds, so repair_timing
-# leaves these pins short (RSZ-0064). Each one left gets a delay cell of
-# its own, whose slow edge does not raise the hold time.
-set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd3_1] 0]
-for {set round 0} {$round < 3} {incr round} {
-  set pins [dict create]
+# Hold endpoints that miss at either corner, OCLK left to the window check
+proc hold_misses {} {
+  set count 0
+  set worst 1e30
+  set_false_path -to [get_clocks OCLK]
   foreach corner {slow fast} {
-    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
-        -endpoint_path_count 1 -slack_max 0.05] {
-      set pin [get_property $path endpoint]
-      set name [get_full_name $pin]
-      set slash [string last / $name]
-      if {$slash < 0} {
-        continue
-      }
-      set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
-      if {$inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"} {
-        dict set pins $name $pin
-      }
+    set first [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack] 0]
+    set worst [expr {min($worst, [get_property $first slack])}]
+    incr count [llength [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0.0]]
+  }
+  unset_path_exceptions -to [get_clocks OCLK]
+  return [list $count $worst]
+}
+
+# A repair round
+# Round 0 repairs slew, capacitance and fanout on the extracted wires, then
+# hold; later rounds repair hold only. Cells that the round does not add or
+# resize are locked while the new cells are legalized, so only the new and
+# resized cells move and only their nets are routed again. In run r11 the
+# legalizer moved every cell by up to 137 um, 3,199 nets were routed again,
+# clock nets among them, and the fast hold slack fell from +0.050 ns after
+# the repair to -0.091 ns on 128 scan paths.
+proc repair_round {round} {
+  set block [ord::get_db_block]
+  set before [net_pins]
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
   }
-  if {[dict size $pins] == 0} {
-    break
-  }
-  dict for {name pin} $pins {
-    set tag [incr ::hold_delay_count]
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-      -buffer_name hold_macro_$tag -net_name hold_macro_net_$tag
-  }
-  puts "post_route: round $round, [dict size $pins] macro inputs given a delay cell"
-}
-unset_path_exceptions -to [get_clocks OCLK]
-connect_supplies
-detailed_placement
-check_placement -verbose -report_file_name $::env(FLOW_REPORTS)/5_4_post_route_check.rpt
 
-# Wires of every net whose pins changed or moved are removed, so the
-# router draws them again from the incremental global route.
-set changed 0
-set after [net_pins]
-foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-    continue
+  # The incremental global route starts ahead of every change, so that it
+  # routes the nets that the repair makes. In run r11 the electrical repair
+  # ran ahead of it, and three of its new nets were left without wires.
+  global_route -start_incremental
+  if {$round == 0} {
+    # Sign-off's own extraction read up to 11% more load than this one on
+    # long nets driven by small cells, hence the 20% margins.
+    repair_design -slew_margin 20 -cap_margin 20
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr changed
-}
-puts "post_route: $changed nets to route again"
-global_route -end_incremental
 
-set drc_report $::env(FLOW_REPORTS)/5_4_post_route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+  # Only hold is repaired here. Setup repair on this database stops with
+  # RSZ-0074, because the nets that took antenna diodes after detailed
+  # routing no longer match their global routes. The extracted wires change
+  # the slews at the macro inputs, whose hold time (up to 1.11 ns at the
+  # slow corner) follows the slew. The egress bus is left to the one-corner
+  # window check.
+  set_false_path -to [get_clocks OCLK]
+  repair_timing -hold -hold_margin 0.05 -verbose
 
-# Antennas on the wires routed again, as in the routing stage
-set antenna_report $::env(FLOW_REPORTS)/5_4_post_route_antennas.rpt
-for {set round 0} {$round < 3} {incr round} {
-  if {![check_antennas -report_file $antenna_report]} {
-    break
+  # A fast buffer ahead of a macro input sharpens the slew, which raises the
+  # macro's hold time about as much as the buffer adds, so repair_timing
+  # leaves these pins short (RSZ-0064). Each one left gets a delay cell of
+  # its own, whose slow edge does not raise the hold time.
+  set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd3_1] 0]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set pins [dict create]
+    foreach corner {slow fast} {
+      foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+          -endpoint_path_count 1 -slack_max 0.05] {
+        set pin [get_property $path endpoint]
+        set name [get_full_name $pin]
+        set slash [string last / $name]
+        if {$slash < 0} {
+          continue
+        }
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"} {
+          dict set pins $name $pin
+        }
+      }
+    }
+    if {[dict size $pins] == 0} {
+      break
+    }
+    dict for {name pin} $pins {
+      set tag [incr ::hold_delay_count]
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+        -buffer_name hold_macro_$tag -net_name hold_macro_net_${tag}
+    }
+    puts "post_route: round $round, pass $pass, [dict size $pins] macro inputs given a delay cell"
   }
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  unset_path_exceptions -to [get_clocks OCLK]
   connect_supplies
+
+  # Unchanged cells are locked while the new ones are legalized.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose -report_file_name $::env(FLOW_REPORTS)/5_4_post_route_check.rpt
+
+  # Wires of every net whose pins changed or moved are removed, so the
+  # router draws them again from the incremental global route.
+  set changed 0
+  set after [net_pins]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+  puts "post_route: round $round, [llength $locked] cells held, $changed nets to route again"
+  global_route -end_incremental
+
+  set drc_report $::env(FLOW_REPORTS)/5_4_post_route_drc.rpt
   detailed_route -output_drc $drc_report -verbose 1
+
+  # Antennas on the wires routed again, as in the routing stage
+  set antenna_report $::env(FLOW_REPORTS)/5_4_post_route_antennas.rpt
+  for {set pass 0} {$pass < 3} {incr pass} {
+    if {![check_antennas -report_file $antenna_report]} {
+      break
+    }
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    connect_supplies
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+  return $changed
 }
-set antenna_nets [check_antennas -report_file $antenna_report]
+
+# Rounds
+# Each round starts from the extracted wires of the last one. The stage
+# ends when an extraction shows no hold miss at either corner, or after
+# three repair rounds, with what is left in the stage's report.
+set rounds {}
+for {set round 0} {$round <= 3} {incr round} {
+  if {$round == 0} {
+    read_extracted $::env(FLOW_INPUT) $spef_base.spef
+  } else {
+    write_db $spef_base.round.odb
+    read_extracted $spef_base.round.odb $spef_base.spef
+    file delete $spef_base.round.odb
+  }
+  write_stage_summary 5_4_post_route_round$round
+  lassign [hold_misses] misses worst
+  puts [format "post_route: extraction %d, %d hold endpoints miss, worst %.3f ns" $round $misses $worst]
+  lappend rounds [format "extraction %d: %d hold endpoints miss, worst %.3f ns" $round $misses $worst]
+  if {($round > 0 && $misses == 0) || $round == 3} {
+    break
+  }
+  set changed [repair_round $round]
+  lappend rounds "round $round: $changed nets routed again"
+}
+set antenna_nets [check_antennas -report_file $::env(FLOW_REPORTS)/5_4_post_route_antennas.rpt]
 
 set markers 0
+set drc_report $::env(FLOW_REPORTS)/5_4_post_route_drc.rpt
 if {[file exists $drc_report]} {
   set in [open $drc_report]
   foreach line [split [read $in] \n] {
@@ -136,7 +215,7 @@ if {[file exists $drc_report]} {
   close $in
 }
 set summary [open $::env(FLOW_REPORTS)/5_4_post_route.txt w]
-puts $summary "5_4_post_route: $changed nets routed again, $markers router markers, $antenna_nets nets over the antenna ratio"
+puts $summary "5_4_post_route: [join $rounds {; }]; $markers router markers, $antenna_nets nets over the antenna ratio"
 close $summary
 puts "post_route: $markers router markers, $antenna_nets nets over the antenna ratio"
 
