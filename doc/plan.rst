@@ -544,9 +544,14 @@ to that on every macro pin, so about 0.4 ns keeps the hold repair near its
 budget. The target is therefore 0.65 ns at slow and 0.40 ns at fast across
 the CCLK registers, and 0.40 ns across the macros at slow, measured by
 scripts/clock_report.tcl on the final chip. After the tree is built, the
-flow gives each early gate subtree, and each tree's register branch,
-clock buffers at its input until its mean latency is within 60 ps of the
-90th percentile of its clock.
+flow moves each tree buffer with two or more loads whose loads' centre lies
+more than 400 um away onto that centre: the tree builder places a level at
+a branch point of its sinks' bounding box, and the SCLK register tree, with
+about 120 sinks south of the upper map macro and two under the SPI pads,
+had its branch points on the macros and 23 buffers legalized up to 1.3 mm
+from their registers (run record r11). It then gives each early gate
+subtree, and each tree's register branch, clock buffers at its input until
+its mean latency is within 60 ps of the 90th percentile of its clock.
 
 Elastic store pointers
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -646,15 +651,23 @@ In test mode:
 
 In test mode the test inputs of the two clock muxes are joined to the
 ``cclk`` pad net ahead of the CCLK tree, so all three trees start at the
-pad. Their registers are then clocked as late as in normal operation, about
-2 ns after the ``cclk`` pin at the slow corner. The tester may change an
+pad. The pad's input cell drives one buffer beside it, which takes the net
+to the CCLK root and to a second buffer at the two muxes, and clock nets
+longer than 1,000 um get repeaters. Left on the pad cell, the 2 mm net had
+a 1.4 ns edge at the muxes, and the SCLK mux alone took 1.65 ns in shift
+mode (run record r11). The registers are then clocked about as late as in
+normal operation, about 2 ns after the ``cclk`` pin at the slow corner. The tester may change an
 input right at the shift edge (minimum input delay 0 against 1.0 ns in
 normal operation), so the flow repairs hold in shift mode too, on the
 shift constraints, after the clock tree. Each ingress input then carries
 about six delay cells at its register pin, which the 12.86 ns line period
 can spare beside the 5.5 ns input budget. The MISO and interrupt registers
 sit at the core edge under their pads, since MISO leaves on the falling
-test clock edge with only 10 ns to reach the tester.
+test clock edge with only 10 ns to reach the tester. Of those 20 ns the
+pad takes 4.34 ns into 8 pF and the uncertainty 1.2 ns, so the MISO
+register's clock inverter is fed from the SCLK mux through a buffer of its
+own, ahead of the SCLK register tree: 1.22 ns of the tree's insertion at
+slow are skipped, and the hold repair covers the paths into the register.
 
 Every register bank with a load enable sits behind a clock gate. Scan flops
 and the chain outputs are inserted after synthesis.
