@@ -77,11 +77,16 @@ report(f"Activ and GatPoly room {feol_room.area() * dbu * dbu:.0f} um2")
 # its right, with free strips on the right and on top that keep abutting
 # tiles of any size at the AFil.b and GFil.c spacings. Activ and GatPoly
 # never overlap, so GFil.j does not apply.
+# The wide tiles give GatPoly the larger share: on the 52% outline the
+# cells bring less GatPoly than on the r09 die, and with equal shares
+# (2.0 um of Activ in a 4.6 um tile) the global GatPoly density was 14.78%
+# against 15% while Activ stood at 36.76% against 35% (run r12). With
+# 1.75 um of Activ the same room gives about 36.1% and 15.4%.
 activ_fill = layer(1, 22)
 gatpoly_fill = layer(5, 22)
 gap = 0.2
 room = feol_room
-for width, height, activ_width in [(4.6, 4.8, 2.0), (2.3, 4.8, 1.0), (4.6, 2.4, 2.0)]:
+for width, height, activ_width in [(4.6, 4.8, 1.75), (2.3, 4.8, 1.0), (4.6, 2.4, 1.75)]:
     tile = layout.create_cell(f"ActGatP_FILL_{round(width * 1000)}x{round(height * 1000)}")
     tile.shapes(activ_fill).insert(db.DBox(0, 0, activ_width, height - 0.42))
     tile.shapes(gatpoly_fill).insert(db.DBox(activ_width + gap, 0, width - gap, height - 0.8))

@@ -28,6 +28,128 @@ proc read_extracted {db spef} {
 }
 set ::script_dir [file dirname [info script]]
 
+# Slew and load as sign-off will read them
+# Sign-off reads the slow corner with 1.12 times the nominal capacitance of
+# this extraction. The repair commands judge slew and load on placement
+# estimates, and in run r12 they left 4 macro inputs over their slew limit
+# and 9 register outputs over 300 fF on wires that detour round the macros,
+# and one register clock pin at 150.2 ps against 150 ps at typ. The wires
+# are therefore scaled by 1.15 in a copy of the SPEF, the timer's own
+# report is read on that copy in a session of its own
+# (flow/scripts/electrical.tcl), and the changes that it lists are made in
+# the next round: a driver one drive step up, a buffer at a macro input
+# whose driver is the largest, or a clock buffer at the centre of a leaf
+# net's registers. 0.165 ns at slow on the scaled wires is taken for the
+# 150 ps clock slew limit at typ: the pin at 150.2 ps read 0.198 ns there.
+proc electrical_changes {db spef} {
+  set scaled [string map {.spef .scaled.spef} $spef]
+  set changes_file [string map {.spef .electrical.txt} $spef]
+  exec python3 [file join $::script_dir scale_spef.py] 1.15 $spef $scaled >@ stdout 2>@ stderr
+  exec env ELEC_DB=$db ELEC_SPEF=$scaled ELEC_OUT=$changes_file ELEC_CLOCK_SLEW=0.165 \
+    openroad -no_init -no_splash -exit [file join $::script_dir electrical.tcl] >@ stdout 2>@ stderr
+  set in [open $changes_file]
+  set changes {}
+  foreach line [split [read $in] \n] {
+    if {[string trim $line] ne ""} {
+      lappend changes $line
+    }
+  }
+  close $in
+  file delete $scaled
+  return $changes
+}
+
+# Nets and drivers that the changes name, marked do-not-touch
+proc held_for_changes {changes} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach change $changes {
+    set kind [lindex $change 0]
+    set inst NULL
+    if {$kind eq "resize"} {
+      set inst [$block findInst [lindex $change 1]]
+    } elseif {$kind eq "buffer"} {
+      set pin_name [lindex $change 1]
+      set slash [string last / $pin_name]
+      set macro [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      set net [[$macro findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+      if {[$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+      }
+    }
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    lappend held $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+  }
+  return $held
+}
+
+proc release_held {held} {
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+}
+
+proc apply_electrical_changes {changes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach change $changes {
+    set kind [lindex $change 0]
+    if {$kind eq "resize"} {
+      lassign $change kind name master_name why
+      set inst [$block findInst $name]
+      set master [[ord::get_db] findMaster $master_name]
+      if {$inst eq "NULL" || $master eq "NULL"} {
+        error "post_route: cannot resize $name to $master_name"
+      }
+      $inst swapMaster $master
+    } elseif {$kind eq "buffer"} {
+      lassign $change kind pin_name why
+      set pin [sta::find_pin $pin_name]
+      set slash [string last / $pin_name]
+      set iterm [[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm [string range $pin_name [expr {$slash + 1}] end]]
+      lassign [$iterm getAvgXY] found x y
+      set tag [incr ::electrical_count]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name electrical_buf_$tag -net_name electrical_net_$tag
+    } elseif {$kind eq "clock"} {
+      lassign $change kind net_name why
+      set net [$block findNet $net_name]
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set count [llength $pins]
+      set tag [incr ::electrical_count]
+      set made [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+        -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+        -buffer_name electrical_clock_buf_$tag -net_name electrical_clock_net_$tag]
+      [[[$block findInst [get_full_name $made]] findITerm X] getNet] setSigType CLOCK
+    } else {
+      error "post_route: unknown change $change"
+    }
+    puts "post_route: $change"
+  }
+}
+
 # Pins of every net, with their cells, so that a resized or moved driver
 # also marks its nets
 proc net_pins {} {
@@ -59,14 +181,14 @@ proc hold_misses {} {
 }
 
 # A repair round
-# Round 0 repairs slew, capacitance and fanout on the extracted wires, then
-# hold; later rounds repair hold only. Cells that the round does not add or
+# Each round repairs slew, capacitance and fanout, makes the electrical
+# changes that the last extraction called for, then repairs hold. Cells that the round does not add or
 # resize are locked while the new cells are legalized, so only the new and
 # resized cells move and only their nets are routed again. In run r11 the
 # legalizer moved every cell by up to 137 um, 3,199 nets were routed again,
 # clock nets among them, and the fast hold slack fell from +0.050 ns after
 # the repair to -0.091 ns on 128 scan paths.
-proc repair_round {round} {
+proc repair_round {round changes} {
   set block [ord::get_db_block]
   set before [net_pins]
   set placed [dict create]
@@ -80,11 +202,19 @@ proc repair_round {round} {
   # routes the nets that the repair makes. In run r11 the electrical repair
   # ran ahead of it, and three of its new nets were left without wires.
   global_route -start_incremental
-  if {$round == 0} {
-    # Sign-off's own extraction read up to 11% more load than this one on
-    # long nets driven by small cells, hence the 20% margins.
-    repair_design -slew_margin 20 -cap_margin 20
-  }
+  # Sign-off's own extraction read up to 11% more load than this one on
+  # long nets driven by small cells, hence the 20% margins. The repair also
+  # brings the estimator's state in line with the SPEF just read: without
+  # it, the hold repair after a cell change of a later round stopped the
+  # stage with EST-0104 (inconsistent parasitics state). The nets and
+  # drivers that the electrical changes name are held from it, since it
+  # judges them on placement estimates: in a trial on the r12 database it
+  # split the nets to copy 1's upper macro again in every round, and each
+  # new buffer was over the slew limit on the extracted wires.
+  set held [held_for_changes $changes]
+  repair_design -slew_margin 20 -cap_margin 20
+  release_held $held
+  apply_electrical_changes $changes
 
   # Only hold is repaired here. Setup repair on this database stops with
   # RSZ-0074, because the nets that took antenna diodes after detailed
@@ -180,25 +310,32 @@ proc repair_round {round} {
 
 # Rounds
 # Each round starts from the extracted wires of the last one. The stage
-# ends when an extraction shows no hold miss at either corner, or after
-# three repair rounds, with what is left in the stage's report.
+# ends when an extraction shows no hold miss at either corner and no
+# electrical change to make, or after three repair rounds, with what is
+# left in the stage's report.
 set rounds {}
 for {set round 0} {$round <= 3} {incr round} {
   if {$round == 0} {
-    read_extracted $::env(FLOW_INPUT) $spef_base.spef
+    set round_db $::env(FLOW_INPUT)
   } else {
-    write_db $spef_base.round.odb
-    read_extracted $spef_base.round.odb $spef_base.spef
-    file delete $spef_base.round.odb
+    set round_db $spef_base.round.odb
+    write_db $round_db
+  }
+  read_extracted $round_db $spef_base.spef
+  set changes [electrical_changes $round_db $spef_base.spef]
+  if {$round > 0} {
+    file delete $round_db
   }
   write_stage_summary 5_4_post_route_round$round
   lassign [hold_misses] misses worst
-  puts [format "post_route: extraction %d, %d hold endpoints miss, worst %.3f ns" $round $misses $worst]
-  lappend rounds [format "extraction %d: %d hold endpoints miss, worst %.3f ns" $round $misses $worst]
-  if {($round > 0 && $misses == 0) || $round == 3} {
+  set line [format "extraction %d: %d hold endpoints miss, worst %.3f ns; %d electrical changes" \
+    $round $misses $worst [llength $changes]]
+  puts "post_route: $line"
+  lappend rounds $line
+  if {($round > 0 && $misses == 0 && [llength $changes] == 0) || $round == 3} {
     break
   }
-  set changed [repair_round $round]
+  set changed [repair_round $round $changes]
   lappend rounds "round $round: $changed nets routed again"
 }
 set antenna_nets [check_antennas -report_file $::env(FLOW_REPORTS)/5_4_post_route_antennas.rpt]
