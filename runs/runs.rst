@@ -150,3 +150,13 @@ reasons.
      - 0 (router); DRC not finished
      - 28,766
      - 642,215
+   * - r12 cclk pad and test buffers, SCLK tree onto its registers, locked post-route rounds
+     - 2daa72c
+     - frozen level signed off (FAIL: electrical, clocks, GatPoly density; stale pending rows)
+     - +0.020 (sign-off, func slow, out_data[30] against OCLK)
+     - 0
+     - +0.049 (sign-off, fast)
+     - 0
+     - 1 (GFil.g)
+     - 28,832
+     - 644,027
