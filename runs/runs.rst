@@ -160,3 +160,13 @@ reasons.
      - 1 (GFil.g)
      - 28,832
      - 644,027
+   * - r13 release run: make signoff from a clean checkout, then signoff run --release at both levels
+     - a130bf6 (v1.0)
+     - both levels signed off (FAIL: electrical, 3 macro input slews)
+     - +0.008 (sign-off, func slow, out_data[30] against OCLK)
+     - 0
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0
+     - 28,839
+     - 644,422

@@ -2,15 +2,17 @@
 
 Neap-TSI is a SONET/SDH time-slot interchange for one direction of an STS-48 (STM-16) line. It takes the 32-bit telecom bus from a low-order pointer aligner, stores the 4,032 VT1.5/TU-12 payload bytes of every row in four copies of a ping-pong row store, and sends them out on a second telecom bus in the order that a connection map gives, with a fixed latency of 1,088 line cycles. The host loads a standby map over SPI and swaps it in at a multiframe boundary without losing or repeating a byte. The chip is one flat design in IHP SG13G2 at 100 MHz with ten SRAM macros and 95 pads.
 
-![routed chip, run r11](runs/layout.png)
+![routed chip, run r13](runs/layout.png)
+
+## Release 1.0
+
+Release 1.0 is commit a130bf6 (tag `v1.0`). A clean checkout of it rebuilds every result with `make signoff THREADS=10`: the chip from synthesis to a filled GDS with seal ring, `signoff run` of both levels, the own checks, the ECO, the hand-off views of both levels, the pad list, the ECO change table and the picture above. Run record r13 is that run, followed by `signoff run --release` at both levels on the same build; the figures below come from it unless a row names another run. Later commits add run records and documents only and change no input of the flow.
+
+**The design is not signed off.** Both levels end SIGNOFF FAIL on one check, `electrical`: three inputs of copy 1's upper data macro are over the macro's slew limit of 0.595 ns at the slow corner (`A_BIST_ADDR[9]` 0.670 ns, `A_DIN[10]` 0.620 ns, `A_BIST_ADDR[2]` 0.602 ns; two of them at typ and fast too). Their nets run about 750 um from the centre channel past the upper map macro, and the post-route stage's three electrical rounds ended with a buffer at `A_DIN[10]` and two resizes still listed. Every other check passed at both levels, DRC and LVS among them.
 
 ## Targets and results
 
-The layout on main changed after the last recorded sign-off. Commit 8c8e18d puts the chip on the specification's outline: a core 907.2 um wide for 52% starting utilization, a die of 1,598 x 3,920 um (6,264,160 um2, against the outline goal of 6,270,000 um2), test clock taps at the `cclk` pad, scan chains walked by tile and clock gate, and a latency balance across the clock gates (run record r10). A clean `make signoff` of that commit (run record r11) reached the routed, filled database with 0 router markers, CCLK setup +0.643 ns at slow, the egress window inside its bounds and a CCLK skew of 0.708 ns at slow (target 0.65 ns). Its sign-off did not finish in the session, and the checks that ended fail on this layout: hold at fast by 0.087 ns on 106 scan paths between egress store entries, `spi_miso` output setup in shift by 0.432 ns, slew on 13 pins of one far macro, and clock slew at typ on 38 SPI register clock pins (run record r11, rows in signoff/pending). This layout is not signed off. The picture above is the routed chip of r11.
-
-The table below is the last recorded sign-off: `make signoff` from a clean checkout of commit ba61487 (run record r09), on the earlier 1,724 um wide die, gave **SIGNOFF PASS** for `neap_tsi` and `neap_tsi_eco` and the project's own checks passed. That die misses the outline goal (6,758,080 um2) and the starting utilization (36.1%). RTL freeze is at commit d559289.
-
-| target | limit | measured |
+| target | limit | measured (run r13) |
 |---|---|---|
 | payload words per row, sustained workload | 1,008 | 1,008 |
 | row latency | at most 1,104 line cycles | 1,088 |
@@ -18,29 +20,36 @@ The table below is the last recorded sign-off: `make signoff` from a clean check
 | bench on the synthesized and final netlists | every run | 18 of 18 |
 | line and branch coverage | 90% | 99.5% of lines, 98.7% of branches |
 | mutants caught | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 |
-| setup, func, every corner, extracted | 0 ns | +0.383 ns (slow) |
-| hold, func, every corner | 0 ns | +0.044 ns (fast) |
-| hold, shift, every corner | 0 ns | +0.044 ns (fast) |
-| setup, shift, every corner | 0 ns | 0.000 ns, where the chains' head latches borrow time |
-| egress window at the pins | 1.05 to 6.474 ns | 3.532 to 6.093 (slow), 1.255 to 2.607 (fast) |
-| slew, capacitance, fanout, antennas | kit and SDC limits | passed |
-| static IR drop per rail | 3% | 0.51% |
+| setup, func, every corner, extracted | 0 ns | +0.008 ns (slow, `out_data[30]` against OCLK) |
+| hold, func and shift, every corner | 0 ns | +0.050 ns (fast) |
+| setup, shift, every corner | 0 ns | 0.000 ns where the chains' head latches borrow (at most 11.18 of 20.70 ns); `spi_miso` +0.484 ns |
+| egress window at the pins | 1.05 to 6.474 ns | 3.852 to 6.434 (slow), 1.400 to 2.780 (fast) |
+| slew at macro inputs | 0.595 ns at slow | **0.670 ns on 3 pins of copy 1's upper macro (missed)** |
+| capacitance, fanout, antennas, clock slew | kit and SDC limits | passed (clock slew 95.4 ps at typ, limit 150) |
+| CCLK register skew (specification) | 0.65 ns slow, 0.40 ns fast | **0.793 ns, 0.478 ns (missed)**; macros 0.329 ns (0.40) |
+| static IR drop per rail | 3% | 0.52% |
 | DRC with seal ring and fill | no marker | 0 |
 | LVS | clean | passed |
-| starting utilization | 52% | 36.1% (51.9% on the r10 outline) |
-| die area (outline goal) | at most 6,270,000 um2 | 6,758,080 um2 (6,264,160 um2 on the r10 outline) |
-| core aspect ratio | near 3:1 | 3.12 (3.55 on the r10 outline) |
-| ECO instance change | at most 2% | 0.282% (87 cells added as sign-off counts them, none moved or removed) |
+| starting utilization | 52% | 51.9% |
+| die area (outline goal) | at most 6,270,000 um2 | 6,264,160 um2 (1,598 x 3,920 um) |
+| core aspect ratio | near 3:1 | 3.55 (the floorplan check allows up to 4:1) |
+| power, sustained workload | specification: about 107 mW | 102.3 mW (63.3 mW in the output pads) |
+| ECO instance change | at most 2% | see doc/eco.rst (run r13) |
 
-Closed: the specification, model, RTL, testbench, proofs, constraints, the flow to a routed, filled GDS with seal ring, the ECO, the hand-off views of both levels, the pad list with board timing, the ECO record, the power breakdown, and CI (`make ci`, nine steps in under five minutes, from an empty build folder).
+Closed: the specification, model, RTL, testbench, proofs, constraints, the 52% outline, the test clock taps at the `cclk` pad, the flow to a routed, filled GDS with seal ring, DRC, LVS, timing of both modes at every corner, the ECO, the hand-off views of both levels, the pad list with board timing (run r13), the ECO record, the power breakdown, and CI (`make ci`).
 
-Open: the sign-off of the outline layout (run r11 stopped before its verdict, with the misses above in signoff/pending), the CCLK skew target of the specification (0.708 ns at slow and 0.414 ns at fast in r11, against 0.65 and 0.40 ns), and release 1.0.
+Open, each in signoff/pending:
+
+- slew on three copy 1 macro inputs, as above (both levels);
+- the CCLK skew target of the specification (`clock-skew`): the spread lies inside the subtrees of egress store entries whose registers are placed up to 1.3 mm apart, which the latency balance at the clock gate inputs does not reach;
+- four surviving mutants (a line reset stage stuck at 1, two registers never reset, an inverted capture gate test enable), with no better test written for them.
 
 Exempted or unchecked:
 
 - Output pad capacitance. The kit's Liberty limits the pad pin of sg13g2_IOPadOut16mA to 2.10 pF at the slow corner (sg13g2_IOPadTriOut16mA 2.22 pF), below the specification's 8 pF board load, while the delay tables of those pins run to 15 pF (10 pF for the three-state pad). signoff/neap_tsi.toml therefore exempts the pad pins of every output pad from the capacitance check (`[[timing.macro_pin]]`), and their timing into 8 pF is still checked from the tables.
 - The hand-off SPEF is one extraction model for every corner, and the Liberty views were not read into another tool (doc/integration.rst lists what was not checked on each view).
-- The project's own checks run on the frozen chip only. The scan shift simulation and the egress window were run once by hand on the r09 ECO database and passed; the four-state reset check was not run on the patched RTL.
+- The project's own checks run on the frozen chip only in `make signoff`; doc/eco.rst says which were run on the ECO database.
+- The release run of the frozen level leaves out the kit's extra DRC rules, as the command does for a design of over 10,000 cells; `make signoff` ran them and they passed.
 
 ## Layout of the repository
 
