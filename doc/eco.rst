@@ -11,10 +11,8 @@ physical change is a script on the frozen routed database. The release
 database of the ECO level is ``build/eco/6_final.odb``, made by ``make
 eco`` from ``build/flow/6_final.odb``.
 
-Every figure in this record comes from run r09 (commit ba61487, run record
-r09) unless it says otherwise. The release run refreshes the cell table and
-both instance counts with ``make eco-changes``, and the sign-off figures
-from its own report.
+Every figure in this record comes from run r13, the release run of
+release 1.0 (commit a130bf6, run record r13), unless it says otherwise.
 
 Map word
 --------
@@ -84,7 +82,7 @@ active-map select as the entries, and carries them with the idle flags
 through ``r4_force`` and ``r5_force`` to ``lane_force`` of ``tsi_core``,
 which the lane merge reads at R6. The merge puts 0xFF on a forced lane
 ahead of the idle test. That is 16 new registers, 5,734 against 5,718 at
-the frozen level in run r09.
+the frozen level in run r13.
 
 ``eco/force_ais_bench.patch`` adds the run ``+test=force_ais`` and the
 force flags to the bench's expected word and to the reference model's
@@ -122,77 +120,69 @@ follow.
 
 The table below is printed by ``make eco-changes``
 (``scripts/eco_changes.tcl``), which compares the two final databases,
-here those of run r09. Rows that differ only in a bit index or a synthesis
+here those of run r13. Rows that differ only in a bit index or a synthesis
 number are merged, with ``*`` in their place. Fill is left out. For an
 added cell the net is the one it drives (an antenna diode has only its
 input), and for a reconnected pin it is the new net, with the old one in
 the change column.
 
-==================================================  ====================  =====  =============================  ====  ===================================================
-instance                                            master                count  change                         pin   net
-==================================================  ====================  =====  =============================  ====  ===================================================
-``ANTENNA_213``                                     sg13g2_antennanp      1      added                          A     ``u_core.u_read_sched.entry_force[1]``
-``clkbuf_eco_force_*``                              sg13g2_buf_16         4      added                          X     ``clknet_eco_force_*``
-``eco_force_buffer_*``                              sg13g2_buf_1          4      added                          X     ``eco_force_buffered_*``
-``eco_force_or_*``                                  sg13g2_or2_1          32     added                          X     ``eco_force_word_*``
-``eco_force_select_*``                              sg13g2_mux2_1         4      added                          X     ``u_core.u_read_sched.entry_force[*]``
-``eco_scan_enable_buffer_*``                        sg13g2_buf_1          4      added                          X     ``eco_scan_enable_*``
-``fanout14428``                                     sg13g2_buf_1          1      added                          X     ``net14427``
-``fanout14429``                                     sg13g2_buf_1          1      added                          X     ``net14428``
-``fanout14430``                                     sg13g2_buf_1          1      added                          X     ``net14429``
-``fanout14431``                                     sg13g2_buf_1          1      added                          X     ``net14430``
-``fanout14432``                                     sg13g2_buf_1          1      added                          X     ``net14431``
-``fanout14433``                                     sg13g2_buf_1          1      added                          X     ``net14432``
-``hold14434``                                       sg13g2_dlygate4sd3_1  1      added                          X     ``net14433``
-``u_core.u_read_sched.lane_force[*]$_DFF_P__tie``   sg13g2_tiehi          4      added                          L_HI  ``u_core.u_read_sched.lane_force[*]$_DFF_P__reset``
-``u_core.u_read_sched.lane_force[*]$_DFF_P_``       sg13g2_sdfrbpq_1      4      added                          Q     ``u_core.lane_force[*]``
-``u_core.u_read_sched.r3_force[*]$_DFF_P__tie``     sg13g2_tiehi          4      added                          L_HI  ``u_core.u_read_sched.r3_force[*]$_DFF_P__reset``
-``u_core.u_read_sched.r3_force[*]$_DFF_P_``         sg13g2_sdfrbpq_1      4      added                          Q     ``u_core.u_read_sched.r3_force[*]``
-``u_core.u_read_sched.r4_force[*]$_DFF_P__tie``     sg13g2_tiehi          4      added                          L_HI  ``u_core.u_read_sched.r4_force[*]$_DFF_P__reset``
-``u_core.u_read_sched.r4_force[*]$_DFF_P_``         sg13g2_sdfrbpq_1      4      added                          Q     ``u_core.u_read_sched.r4_force[*]``
-``u_core.u_read_sched.r5_force[*]$_DFF_P__tie``     sg13g2_tiehi          4      added                          L_HI  ``u_core.u_read_sched.r5_force[*]$_DFF_P__reset``
-``u_core.u_read_sched.r5_force[*]$_DFF_P_``         sg13g2_sdfrbpq_1      4      added                          Q     ``u_core.u_read_sched.r5_force[*]``
-``u_core.u_lane_merge.out_word[*]$_SDFF_PP0_``      sg13g2_sdfrbpq_1      32     reconnected                    D     ``eco_force_word_*``
-``_*_``                                             sg13g2_o21ai_1        6      reconnected from ``_00774_``   A1    ``net14427``
-``_12050_``                                         sg13g2_o21ai_1        1      reconnected from ``_00774_``   A2    ``net14427``
-``ANTENNA_205``                                     sg13g2_antennanp      1      reconnected from ``_00774_``   A     ``net14427``
-``u_core.u_copy0.capture_compare$_DFF_PN0_``        sg13g2_sdfrbpq_1      1      reconnected from ``net10202``  SCE   ``net14428``
-``u_core.u_copy0.read_compare$_DFF_PN0_``           sg13g2_sdfrbpq_1      1      reconnected from ``net10202``  SCE   ``net14428``
-``u_core.u_read_sched.lane_idle[0]$_DFF_P_``        sg13g2_sdfrbpq_1      1      reconnected from ``net10202``  SCE   ``net14428``
-``u_core.u_read_sched.r4_idle[0]$_DFF_P_``          sg13g2_sdfrbpq_1      1      reconnected from ``net10202``  SCE   ``net14428``
-``u_core.u_regs.map_rdata_lo[*]$_DFF_PN0_``         sg13g2_sdfrbpq_1      4      reconnected from ``net10202``  SCE   ``net14428``
-``u_core.u_egress.slot_locked$_DFFE_PN0P_``         sg13g2_sdfrbpq_1      1      reconnected from ``net9851``   SCE   ``net14429``
-``u_core.u_egress.underflow$_DFF_PN0_``             sg13g2_sdfrbpq_1      1      reconnected from ``net9851``   SCE   ``net14429``
-``u_core.u_out_store.rd_data[34]$_DFF_P_``          sg13g2_sdfrbpq_1      1      reconnected from ``net9851``   SCE   ``net14429``
-``u_core.u_read_sched.lane_idle[2]$_DFF_P_``        sg13g2_sdfrbpq_1      1      reconnected from ``net9851``   SCE   ``net14429``
-``u_core.u_read_sched.lane_seq[1]$_DFF_P_``         sg13g2_sdfrbpq_1      1      reconnected from ``net9851``   SCE   ``net14429``
-``u_core.u_read_sched.r3_idle[3]$_SDFF_PP1_``       sg13g2_sdfrbpq_1      1      reconnected from ``net9851``   SCE   ``net14429``
-``u_core.u_read_sched.r4_idle[3]$_DFF_P_``          sg13g2_sdfrbpq_1      1      reconnected from ``net9851``   SCE   ``net14429``
-``u_core.u_out_store.g_entry[*].u_gate.u_cell``     sg13g2_slgcp_1        2      reconnected from ``net14410``  SCE   ``net14430``
-``u_core.u_out_store.g_entry[*].value[*]$_DFF_P_``  sg13g2_sdfrbpq_1      6      reconnected from ``net14410``  SCE   ``net14430``
-``ANTENNA_*``                                       sg13g2_antennanp      4      reconnected from ``net14410``  A     ``net14431``
-``u_core.u_lane_merge.out_word[2]$_SDFF_PP0_``      sg13g2_sdfrbpq_1      1      reconnected from ``net9760``   SCE   ``net14432``
-``u_core.u_map.rd_word1[*]$_DFF_P_``                sg13g2_sdfrbpq_1      2      reconnected from ``net9760``   SCE   ``net14432``
-``u_core.u_out_store.g_entry[*].value[*]$_DFF_P_``  sg13g2_sdfrbpq_1      3      reconnected from ``net9760``   SCE   ``net14432``
-``u_core.u_read_sched.lane_idle[3]$_DFF_P_``        sg13g2_sdfrbpq_1      1      reconnected from ``net9760``   SCE   ``net14432``
-``u_core.u_regs.map_rdata_lo[27]$_DFF_PN0_``        sg13g2_sdfrbpq_1      1      reconnected from ``net10827``  SCD   ``net14433``
-``u_core.u_regs.settle_count[1]$_DFFE_PN0N_``       sg13g2_sdfrbpq_1      1      reconnected from ``net7427``   SCD   ``u_core.lane_force[0]``
-``u_core.u_lane_merge.out_word[31]$_SDFF_PP0_``     sg13g2_sdfrbpq_1      1      reconnected from ``net7426``   SCD   ``u_core.lane_force[1]``
-``u_core.u_copy0.read_source$_DFF_P_``              sg13g2_sdfrbpq_1      1      reconnected from ``net7424``   SCD   ``u_core.lane_force[3]``
-==================================================  ====================  =====  =============================  ====  ===================================================
+====================================================  ================================  =====  =====================================================  =====  ===================================================
+instance                                              master                            count  change                                                 pin    net
+====================================================  ================================  =====  =====================================================  =====  ===================================================
+``ANTENNA_*``                                         sg13g2_antennanp                  2      added                                                  A      ``u_core.map_word1[*]``
+``ANTENNA_*``                                         sg13g2_antennanp                  3      added                                                  A      ``u_core.map_word0[*]``
+``ANTENNA_217``                                       sg13g2_antennanp                  1      added                                                  A      ``u_core.lane_force[3]``
+``clkbuf_eco_force_*``                                sg13g2_buf_16                     4      added                                                  X      ``clknet_eco_force_*``
+``eco_force_buffer_*``                                sg13g2_buf_1                      4      added                                                  X      ``eco_force_buffered_*``
+``eco_force_or_*``                                    sg13g2_or2_1                      32     added                                                  X      ``eco_force_word_*``
+``eco_force_select_*``                                sg13g2_mux2_1                     4      added                                                  X      ``u_core.u_read_sched.entry_force[*]``
+``eco_scan_enable_buffer_*``                          sg13g2_buf_1                      4      added                                                  X      ``eco_scan_enable_*``
+``fanout12586``                                       sg13g2_buf_1                      1      added                                                  X      ``net12585``
+``fanout12587``                                       sg13g2_buf_1                      1      added                                                  X      ``net12586``
+``fanout12588``                                       sg13g2_buf_1                      1      added                                                  X      ``net12587``
+``hold12589``                                         sg13g2_dlygate4sd3_1              1      added                                                  X      ``net12588``
+``u_core.u_read_sched.lane_force[*]$_DFF_P__tie``     sg13g2_tiehi                      4      added                                                  L_HI   ``u_core.u_read_sched.lane_force[*]$_DFF_P__reset``
+``u_core.u_read_sched.lane_force[*]$_DFF_P_``         sg13g2_sdfrbpq_1                  4      added                                                  Q      ``u_core.lane_force[*]``
+``u_core.u_read_sched.r3_force[*]$_DFF_P__tie``       sg13g2_tiehi                      4      added                                                  L_HI   ``u_core.u_read_sched.r3_force[*]$_DFF_P__reset``
+``u_core.u_read_sched.r3_force[*]$_DFF_P_``           sg13g2_sdfrbpq_1                  4      added                                                  Q      ``u_core.u_read_sched.r3_force[*]``
+``u_core.u_read_sched.r4_force[*]$_DFF_P__tie``       sg13g2_tiehi                      4      added                                                  L_HI   ``u_core.u_read_sched.r4_force[*]$_DFF_P__reset``
+``u_core.u_read_sched.r4_force[*]$_DFF_P_``           sg13g2_sdfrbpq_1                  4      added                                                  Q      ``u_core.u_read_sched.r4_force[*]``
+``u_core.u_read_sched.r5_force[*]$_DFF_P__tie``       sg13g2_tiehi                      4      added                                                  L_HI   ``u_core.u_read_sched.r5_force[*]$_DFF_P__reset``
+``u_core.u_read_sched.r5_force[*]$_DFF_P_``           sg13g2_sdfrbpq_1                  4      added                                                  Q      ``u_core.u_read_sched.r5_force[*]``
+``wire12585``                                         sg13g2_buf_8                      1      added                                                  X      ``net12584``
+``u_core.u_lane_merge.out_word[*]$_SDFF_PP0_``        sg13g2_sdfrbpq_1                  32     reconnected                                            D      ``eco_force_word_*``
+``max_length5858``                                    sg13g2_buf_4                      1      reconnected from ``net12383``                          A      ``net12584``
+``u_core.u_copy2.u_bank0.u_macro``                    RM_IHPSG13_1P_1024x32_c2_bm_bist  1      reconnected from ``net12383``                          A_MEN  ``net12584``
+``u_core.u_egress.word_marker$_DFF_PN0_``             sg13g2_sdfrbpq_1                  1      reconnected from ``net9805``                           SCE    ``net12585``
+``u_core.u_egress.word_spe$_DFF_PN0_``                sg13g2_sdfrbpq_1                  1      reconnected from ``net9805``                           SCE    ``net12585``
+``u_core.u_lane_merge.out_word[36]$_DFF_P_``          sg13g2_sdfrbpq_1                  1      reconnected from ``net9805``                           SCE    ``net12585``
+``u_core.u_out_store.g_entry[*].value[*]$_DFF_P_``    sg13g2_sdfrbpq_1                  2      reconnected from ``net9805``                           SCE    ``net12585``
+``u_core.u_read_sched.lane_idle[2]$_DFF_P_``          sg13g2_sdfrbpq_1                  1      reconnected from ``net9805``                           SCE    ``net12585``
+``u_core.u_read_sched.lane_seq[3]$_DFF_P_``           sg13g2_sdfrbpq_1                  1      reconnected from ``net9805``                           SCE    ``net12585``
+``u_core.u_in_store.g_entry[*].u_gate.u_cell``        sg13g2_slgcp_1                    2      reconnected from ``net9351``                           SCE    ``net12586``
+``u_core.u_in_store.g_entry[*].value[*]$_DFF_P_``     sg13g2_sdfrbpq_1                  4      reconnected from ``net9351``                           SCE    ``net12586``
+``u_core.u_in_store.rd_data[6]$_DFF_P_``              sg13g2_sdfrbpq_1                  1      reconnected from ``net9351``                           SCE    ``net12586``
+``u_core.u_write_dist.wr_data[6]$_DFF_P_``            sg13g2_sdfrbpq_1                  1      reconnected from ``net9351``                           SCE    ``net12586``
+``u_core.u_out_store.g_entry[*].value[*]$_DFF_P_``    sg13g2_sdfrbpq_1                  6      reconnected from ``net9648``                           SCE    ``net12587``
+``u_core.u_read_sched.lane_idle[3]$_DFF_P_``          sg13g2_sdfrbpq_1                  1      reconnected from ``net9648``                           SCE    ``net12587``
+``wire8704``                                          sg13g2_buf_4                      1      reconnected from ``{u_core.u_copy0.u_bank0.din[19]}``  A      ``net12588``
+``u_core.u_read_sched.copy_addr[*]$_DFF_P_``          sg13g2_sdfrbpq_1                  3      reconnected                                            SCD    ``u_core.lane_force[*]``
+``u_core.u_out_store.g_entry[24].value[34]$_DFF_P_``  sg13g2_sdfrbpq_1                  1      reconnected from ``net12483``                          SCD    ``u_core.lane_force[2]``
+====================================================  ================================  =====  =====================================================  =====  ===================================================
 
-Besides the 80 cells that the script places itself, the repair added
-seven. ``repair_design`` found five fanout violations, and its six buffers
-split five frozen nets. Three of them are the scan-enable nets of
-``lane_idle[0]``, ``[2]`` and ``[3]`` (``net10202``, ``net9851``,
-``net9760``), which the new scan-enable buffers took to nine loads. The
-other two (``_00774_`` and ``net14410``) each carried eight logic loads
-and antenna diodes from the frozen route, and the diodes count as loads
-for the fanout limit. One hold buffer (``hold14434``) sits on the scan hop
-from ``lane_force[2]`` to ``map_rdata_lo[27]``. Detailed routing left an
-antenna violation on ``u_core.u_read_sched.entry_force[1]``, and antenna
-repair put one diode (``ANTENNA_213``) on it. No frozen cell was removed,
-moved or resized.
+Besides the 80 cells that the script places itself (4 muxes, 16 scan
+flops with 16 tie cells, 4 leaf clock buffers, 4 scan-enable buffers,
+4 buffers of ``lane_force`` and 32 OR gates), the repair added eleven.
+``repair_design`` put three fanout buffers (``fanout12586`` to
+``fanout12588``) on three scan-enable nets (``net9805``, ``net9351``,
+``net9648``) that were over the kit's fanout limit of 8 after the edit,
+the first and the last carrying the enables of ``lane_idle[2]`` and
+``lane_idle[3]``, and one wire buffer
+(``wire12585``) on the ``A_MEN`` net of copy 2's lower bank. Hold repair
+put one delay cell (``hold12589``) ahead of ``wire8704`` on copy 0's write
+data bit 19. Antenna repair after the incremental route put six diodes on
+``map_word0``, ``map_word1`` and ``lane_force[3]``. No frozen cell was
+removed, moved or resized.
 
 Instance change
 ---------------
@@ -210,34 +200,33 @@ them differently:
      - divided by
      - change
    * - ECO script, every standard cell but fill
-     - 88
+     - 91
      - 0, 0
-     - 30,734 frozen cells
-     - 0.286%
+     - 28,839 frozen cells
+     - 0.316%
    * - sign-off, goal ``eco_instance_change_pct``
-     - 87
+     - 85
      - 0, 0
-     - 30,822 placed cells after the ECO
-     - 0.282%
+     - 28,930 placed cells after the ECO
+     - 0.294%
 
-The difference is the antenna diode ``ANTENNA_213`` (sg13g2_antennanp).
-The command's frozen check counts only cells with an output in their
-Liberty model, so it leaves antenna diodes out, as it does fill. The goal
-in signoff/neap_tsi_eco.toml divides by ``placed_cells``, the placement
+The difference is the six antenna diodes (sg13g2_antennanp). The
+command's frozen check counts only cells with an output in their Liberty
+model, so it leaves antenna diodes out, as it does fill. The goal in
+signoff/neap_tsi_eco.toml divides by ``placed_cells``, the placement
 check's count of the cells in the rows after the ECO, and that count
-includes the diode. The diode came after the script's first count, so
-that one read 87 as well. The run r09 log shows the sequence::
+includes the diodes. The script's own count is kept as the stricter one,
+since a diode is a standard-cell instance too; the script prints both
+counts and the number of cells without a signal output in
+``build/eco/reports/6_eco_change_placed.txt`` after the repair and in
+``6_eco_change.txt`` at the end, and ``make eco-changes`` prints the same
+figures::
 
-   eco: frozen cells 30734, added 87, removed 0, moved 0, resized 0, change 0.28% against 2%
-   [INFO GRT-0015] Inserted 1 diodes.
-   eco: frozen cells 30734, added 88, removed 0, moved 0, resized 0, change 0.29% against 2%
+   ECO script count: 91 added, 0 removed, 0 moved, 0 resized, of 28839 frozen cells, change 0.316% against 2%
+   sign-off count: 85 added, 0 removed, 0 moved, of 28930 placed cells after the ECO, change 0.294% against 2%
+   left out of the sign-off count: 6 added, 0 removed and 0 moved cells without a signal output
 
-We keep our count as the stricter one, because a diode is a standard-cell
-instance too. The script now prints both counts and the number of cells
-without a signal output in ``build/eco/reports/6_eco_change_placed.txt``
-after the repair and in ``6_eco_change.txt`` at the end, and
-``make eco-changes`` prints the same figures. Both counts are about seven
-times under the limit.
+Both counts are more than six times under the limit.
 
 Sign-off
 --------
@@ -290,11 +279,12 @@ inputs of the ECO layout equal to the ECO's synthesized netlist, and the
 rtl check found the layout equal to the patched RTL.
 
 ``make signoff`` runs the project's own checks at the frozen level only.
-We ran two of them by hand on the ECO outputs of run r09. The scan shift
-simulation of ``build/eco/6_final.v`` with the new chain list passed on all
-eight chains (chain 1 is 8 flops longer, chains 3 and 4 are 4 longer). The
-egress window at the pins was 3.530 to 6.090 ns at slow and 1.254 to
-2.605 ns at fast, against 1.05 to 6.474 ns. The four-state reset check was
+Two of them were run on the ECO outputs of run r13 from the command line,
+outside ``make signoff``. The scan shift simulation of
+``build/eco/6_final.v`` with the new chain list passed on all eight chains
+(chains 1 and 4 are 8 flops longer). The egress window at the pins was
+3.854 to 6.437 ns at slow and 1.402 to 2.782 ns at fast, against 1.05 to
+6.474 ns. The four-state reset check was
 not run on the patched RTL, and no bench run covers a collision on a
 forced lane.
 
