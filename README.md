@@ -8,7 +8,7 @@ Neap-TSI is a SONET/SDH time-slot interchange for one direction of an STS-48 (ST
 
 Release 1.0 is commit a130bf6 (tag `v1.0`). A clean checkout of it rebuilds every result with `make signoff THREADS=10`: the chip from synthesis to a filled GDS with seal ring, `signoff run` of both levels, the own checks, the ECO, the hand-off views of both levels, the pad list, the ECO change table and the picture above. Run record r13 is that run, followed by `signoff run --release` at both levels on the same build; the figures below come from it unless a row names another run. Later commits add run records and documents only and change no input of the flow.
 
-**The design is not signed off.** Both levels end SIGNOFF FAIL on one check, `electrical`: three inputs of copy 1's upper data macro are over the macro's slew limit of 0.595 ns at the slow corner (`A_BIST_ADDR[9]` 0.670 ns, `A_DIN[10]` 0.620 ns, `A_BIST_ADDR[2]` 0.602 ns; two of them at typ and fast too). Their nets run about 750 um from the centre channel past the upper map macro, and the post-route stage's three electrical rounds ended with a buffer at `A_DIN[10]` and two resizes still listed. Every other check passed at both levels, DRC and LVS among them.
+**The design is not signed off.** Both levels fail `electrical`: three inputs of copy 1's upper data macro are over the macro's slew limit of 0.595 ns at the slow corner (`A_BIST_ADDR[9]` 0.670 ns, `A_DIN[10]` 0.620 ns, `A_BIST_ADDR[2]` 0.602 ns; two of them at typ and fast too). Their nets run about 750 um from the centre channel past the upper map macro, and the post-route stage's three electrical rounds ended with a buffer at `A_DIN[10]` and two resizes still listed. The ECO level also fails hold at the fast corner by 0.084 ns on one scan hop that the ECO adds, from `lane_force[2]` to an egress store entry, because the ECO script repairs hold on placement estimates only. Every other check of the frozen level passed, DRC and LVS among them; doc/eco.rst gives the ECO level's lines.
 
 ## Targets and results
 
@@ -41,6 +41,7 @@ Closed: the specification, model, RTL, testbench, proofs, constraints, the 52% o
 Open, each in signoff/pending:
 
 - slew on three copy 1 macro inputs, as above (both levels);
+- hold at fast on the ECO's scan hop from `lane_force[2]`, -0.084 ns (ECO level);
 - the CCLK skew target of the specification (`clock-skew`): the spread lies inside the subtrees of egress store entries whose registers are placed up to 1.3 mm apart, which the latency balance at the clock gate inputs does not reach;
 - four surviving mutants (a line reset stage stuck at 1, two registers never reset, an inverted capture gate test enable), with no better test written for them.
 
