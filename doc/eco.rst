@@ -234,49 +234,56 @@ Sign-off
 ``signoff run signoff/neap_tsi_eco.toml`` on the ECO database and its own
 filled GDS gave::
 
-   SIGNOFF PASS neap_tsi_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF FAIL neap_tsi_eco (not signed off): 27 passed; failed: slack; open: electrical; not applicable: lock, rebuilt, levels, faults, record
 
-.. list-table:: Sign-off figures of run r09
+The ECO level carries the frozen chip's three copy 1 macro input slews
+(0.670 ns at most, against 0.595 ns; signoff/pending), and misses hold at
+the fast corner in both modes on one scan hop that the ECO adds::
+
+   fail hold/func/fast_1p32V_m40C: -0.084276 ns (at least 0), u_core.u_read_sched.lane_force[2]$_DFF_P_/Q to u_core.u_out_store.g_entry[24].value[34]$_DFF_P_/SCD; 1 of 12543 endpoints miss
+
+The ECO script repairs hold on placement estimates, and no extraction
+round follows its route as in the frozen post-route stage; r09 put a hold
+buffer on the same kind of hop, this run none. The frozen items (outline,
+pins, pin order, ports, placement, clock tree, except list) passed 7 of 7.
+
+.. list-table:: Sign-off figures of run r13
    :header-rows: 1
 
    * - figure
      - frozen chip
      - ECO
    * - placed cells
-     - 30,734
-     - 30,822
+     - 28,839
+     - 28,930
    * - setup, func, slow
-     - +0.383 ns
-     - +0.386 ns
+     - +0.008 ns
+     - +0.005 ns
    * - hold, every mode, fast
-     - +0.044 ns
-     - +0.048 ns
+     - +0.050 ns
+     - -0.084 ns on one endpoint
    * - setup, shift
-     - 0.000 ns
+     - 0.000 ns (head latches borrow)
      - 0.000 ns
    * - static IR drop
-     - 0.51%
+     - 0.52%
      - 0.52%
    * - power, sustained workload
-     - 101.6 mW
-     - 101.8 mW
+     - 102.3 mW
+     - 102.5 mW
    * - DRC, LVS, antennas
      - 0 markers, passed, passed
      - 0 markers, passed, passed
-   * - frozen items (outline, pins, pin order, ports, placement, clock
-       tree, except list)
-     - not applicable
-     - 7 of 7 passed
    * - bench and gate-level runs
-     - 9 runs, 18 of 18
-     - 10 runs with ``force_ais``, 20 of 20
+     - 14 of 14, 18 of 18
+     - 15 of 15 with ``force_ais``, 20 of 20
    * - coverage, mutants
      - 99.5% of lines, 98.7% of branches, 26 of 30, 20 of 20
-     - the same
+     - passed, as at the frozen level
 
-Equivalence proved 5,744 register next states, 38 outputs and 1,836 macro
-inputs of the ECO layout equal to the ECO's synthesized netlist, and the
-rtl check found the layout equal to the patched RTL.
+In run r09 equivalence proved 5,744 register next states, 38 outputs and
+1,836 macro inputs of the ECO layout equal to the ECO's synthesized
+netlist; in r13 the equiv and rtl checks passed again (6 of 6 items each).
 
 ``make signoff`` runs the project's own checks at the frozen level only.
 Two of them were run on the ECO outputs of run r13 from the command line,

@@ -138,8 +138,40 @@ four-state reset check passed, the floorplan check met every target
 (starting utilization 51.9%, placed 69.4% against at most 70%, aspect 3.55)
 and the egress window passed at both corners.
 
+ECO level
+---------
+
+``make signoff`` then built the ECO from the frozen database (91 cells
+added by the script's count, 85 by sign-off's, 0.294% against 2%) and ran
+``signoff run signoff/neap_tsi_eco.toml``; ``--release`` at the ECO level
+ran beside it from 21:44 at 4 threads. The verdict of the ``make signoff``
+run::
+
+   SIGNOFF FAIL neap_tsi_eco (not signed off): 27 passed; failed: slack; open: electrical; not applicable: lock, rebuilt, levels, faults, record
+
+Electrical is the frozen chip's three macro input slews, which the pending
+list of a130bf6 names at this level too. Slack fails hold at fast in both
+modes on one endpoint, the scan hop that the ECO adds from
+``u_core.u_read_sched.lane_force[2]`` to
+``u_core.u_out_store.g_entry[24].value[34]/SCD``, by 0.084 ns: the ECO
+script repairs hold on placement estimates only. Frozen items 7 of 7,
+bench 15 of 15, gatesim 20 of 20, DRC 0 markers, LVS passed, IR drop
+0.52%, power 102.5 mW, setup at slow +0.005 ns. The scan shift simulation
+of the ECO netlist and the egress window on the ECO database (3.854 to
+6.437 ns at slow, 1.402 to 2.782 ns at fast) passed, run from the command
+line after ``make signoff``'s ECO stage. The hand-off views of both levels
+were then built (85 pins and 136 arcs in each Liberty view at every
+corner), with the pad list, the ECO change table and the picture.
+
+``make signoff`` took 171 minutes at 10 threads and ended with exit status
+2, since both levels fail.
+
 What is open
 ------------
+
+* Hold at fast on the ECO's added scan hop, -0.084 ns (ECO level). An
+  extraction round after the ECO's route, as in the frozen post-route
+  stage, is the fix; it was not written.
 
 * Three inputs of copy 1's upper macro are over the macro's slew limit of
   0.595 ns at slow: ``A_BIST_ADDR[9]`` 0.670 ns, ``A_DIN[10]`` 0.620 ns and
