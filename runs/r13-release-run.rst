@@ -163,6 +163,12 @@ line after ``make signoff``'s ECO stage. The hand-off views of both levels
 were then built (85 pins and 136 arcs in each Liberty view at every
 corner), with the pad list, the ECO change table and the picture.
 
+The release run of the ECO level, 21:44 to 22:27::
+
+   SIGNOFF FAIL neap_tsi_eco (not signed off): 28 passed; failed: slack, electrical; not applicable: lock, rebuilt, levels, faults
+
+with the same two failures.
+
 ``make signoff`` took 171 minutes at 10 threads and ended with exit status
 2, since both levels fail.
 

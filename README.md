@@ -6,7 +6,7 @@ Neap-TSI is a SONET/SDH time-slot interchange for one direction of an STS-48 (ST
 
 ## Release 1.0
 
-Release 1.0 is commit a130bf6 (tag `v1.0`). A clean checkout of it rebuilds every result with `make signoff THREADS=10`: the chip from synthesis to a filled GDS with seal ring, `signoff run` of both levels, the own checks, the ECO, the hand-off views of both levels, the pad list, the ECO change table and the picture above. Run record r13 is that run, followed by `signoff run --release` at both levels on the same build; the figures below come from it unless a row names another run. Later commits add run records and documents only and change no input of the flow.
+Release 1.0 is commit a130bf6 (tag `v1.0`). A clean checkout of it rebuilds every result with `make signoff THREADS=10`: the chip from synthesis to a filled GDS with seal ring, `signoff run` of both levels, the own checks, the ECO, the hand-off views of both levels, the pad list, the ECO change table and the picture above. Run record r13 is that run, followed by `signoff run --release` at both levels on the same build (frozen level: SIGNOFF FAIL, 29 passed, failed electrical; ECO level: SIGNOFF FAIL, 28 passed, failed slack and electrical); the figures below come from it unless a row names another run. Later commits add run records and documents only and change no input of the flow.
 
 **The design is not signed off.** Both levels fail `electrical`: three inputs of copy 1's upper data macro are over the macro's slew limit of 0.595 ns at the slow corner (`A_BIST_ADDR[9]` 0.670 ns, `A_DIN[10]` 0.620 ns, `A_BIST_ADDR[2]` 0.602 ns; two of them at typ and fast too). Their nets run about 750 um from the centre channel past the upper map macro, and the post-route stage's three electrical rounds ended with a buffer at `A_DIN[10]` and two resizes still listed. The ECO level also fails hold at the fast corner by 0.084 ns on one scan hop that the ECO adds, from `lane_force[2]` to an egress store entry, because the ECO script repairs hold on placement estimates only. Every other check of the frozen level passed, DRC and LVS among them; doc/eco.rst gives the ECO level's lines.
 
@@ -34,7 +34,7 @@ Release 1.0 is commit a130bf6 (tag `v1.0`). A clean checkout of it rebuilds ever
 | die area (outline goal) | at most 6,270,000 um2 | 6,264,160 um2 (1,598 x 3,920 um) |
 | core aspect ratio | near 3:1 | 3.55 (the floorplan check allows up to 4:1) |
 | power, sustained workload | specification: about 107 mW | 102.3 mW (63.3 mW in the output pads) |
-| ECO instance change | at most 2% | see doc/eco.rst (run r13) |
+| ECO instance change | at most 2% | 0.294% (85 cells added as sign-off counts them, 91 by the ECO script; none moved or removed) |
 
 Closed: the specification, model, RTL, testbench, proofs, constraints, the 52% outline, the test clock taps at the `cclk` pad, the flow to a routed, filled GDS with seal ring, DRC, LVS, timing of both modes at every corner, the ECO, the hand-off views of both levels, the pad list with board timing (run r13), the ECO record, the power breakdown, and CI (`make ci`).
 
