@@ -1615,7 +1615,8 @@ module tsi_tb;
   // with cclk (+iclk_ns=10), because cclk clocks every register in test
   // mode and the source and the monitor count line cycles on iclk.
   task automatic test_testreset();
-    int frame_start;
+    int    frame_start;
+    string how;
 
     check(iclk_period == cclk_period, $sformatf("line clock %0.2f ns in phase with cclk", iclk_period));
     frame_rows = 3;
@@ -1626,18 +1627,31 @@ module tsi_tb;
     test_mode_write(CTRL, CTRL_ENABLE);
     set_enable(1'b1);
 
-    // the write's rst_n pulse with the clock running, then with it stopped
-    for (int i = 0; i < 2; i++) begin
+    // the write's rst_n pulse with the clock running, then twice with it stopped
+    // Each pulse falls one frame after the one before, when exactly one row
+    // has retired since that reset, so the retire toggle is high across it.
+    for (int i = 0; i < 3; i++) begin
       while (src_frame_row != 2 || src_word >= 450)
         @(posedge iclk);
       wait_source(src_row, 450);
       frame_start = src_row + 1;
-      test_mode_write(CTRL, CTRL_ENABLE, i == 1);
+
+      // After the last pulse the line reframes at word 100 of seven rows in
+      // turn, so the first complete row has sequence number 8. A retire kept
+      // from before the reset would hold that row back.
+      if (i == 2) begin
+        for (int k = 0; k < 7; k++)
+          faults.push_back('{kind: FAULT_REFRAME, row: frame_start + k, word: 100});
+        frame_start += 7;
+      end
+
+      test_mode_write(CTRL, CTRL_ENABLE, i > 0);
       set_enable(1'b1);
       wait_checked(frame_start);
+      how = i == 0 ? "the clock running" : i == 1 ? "the clock stopped" : "the clock stopped and seven reframes";
       check(row_sent[frame_start],
-            $sformatf("test mode: first row after the next C1 (row %0d) correct after a reset with the clock %s",
-                      frame_start, i == 1 ? "stopped" : "running"));
+            $sformatf("test mode: first complete row after the next C1 (row %0d) correct after a reset with %s",
+                      frame_start, how));
     end
   endtask
 
