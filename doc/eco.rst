@@ -120,7 +120,7 @@ setup and hold repair, the incremental route and antenna repair follow.
 Hold is then judged on the routed wires, as in the frozen post-route
 stage. The routed database is extracted in a session of its own, hold of
 func mode is read at both corners in the script's session and hold of
-shift mode in another (``eco/shift_misses.tcl``, with the shift SDC). If
+shift mode in another (``flow/scripts/shift_misses.tcl``, with the shift SDC). If
 either misses, ``repair_timing -hold`` runs with a 0.05 ns margin, a hop
 that misses in shift mode only gets a delay cell at its pin, unchanged
 cells are locked while the new ones are legalized, and the touched nets

@@ -14,7 +14,7 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv)))
 ECO_ORFS_WORK := $(abspath $(ECO_OUT))/orfs
 ECO_ORFS_RESULTS := $(ECO_ORFS_WORK)/results/ihp-sg13g2/neap_tsi/base
 
-.PHONY: eco-src eco-synth eco eco-gds eco-bench eco-signoff
+.PHONY: eco-src eco-synth eco eco-gds eco-bench eco-signoff eco-own-checks
 
 # The GDS pass reads only the frozen flow's rules.
 ifeq ($(ECO_GDS_PASS),)
@@ -65,7 +65,7 @@ eco-synth: $(ECO_OUT)/1_synth.v
 
 # Physical ECO on the frozen database
 $(ECO_STAMPS)/eco.sum: $(ECO_OUT)/1_synth.v $(ECO_START) FORCE
-	$(call eco_stamp,$(STAGE_COMMON) $(FLOW_SHIFT_SDC) eco/force_ais.tcl eco/shift_misses.tcl flow/scripts/extract.tcl \
+	$(call eco_stamp,$(STAGE_COMMON) $(FLOW_SHIFT_SDC) eco/force_ais.tcl flow/scripts/shift_misses.tcl flow/scripts/extract.tcl \
 	  $(ECO_OUT)/1_synth.v $(ECO_START) $(ECO_CHAINS))
 
 $(ECO_OUT)/6_final.odb: $(ECO_STAMPS)/eco.sum
@@ -94,6 +94,18 @@ eco-bench: $(ECO_SRC)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco-bench
 
 eco-signoff: $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.gds
-	signoff run $(ECO_CONFIG) -j $(ECO_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/neap_tsi_eco
+	@status=0; \
+	signoff run $(ECO_CONFIG) -j $(ECO_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/neap_tsi_eco || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the ECO: scan shift through the spliced
+# chains, four-state reset on the patched RTL, and the egress window
+eco-own-checks:
+	scripts/scan_shift_sim --netlist $(ECO_OUT)/6_final.v --chains $(ECO_REPORTS)/scan_chains.txt \
+	  --work build/own/eco_scan_sim --threads $(ECO_THREADS)
+	scripts/xcheck --rtl $(ECO_SRC)/rtl --work build/own/eco_xcheck
+	$(OPENROAD_ENV) FLOW_REPORTS=$(abspath $(ECO_REPORTS)) WINDOW_DB=$(ECO_OUT)/6_final.odb \
+	  openroad -no_init -no_splash -exit scripts/egress_window.tcl
 
 endif

@@ -290,11 +290,16 @@ write_db $::env(ECO_OUT)/6_1_eco_edit.odb
 # chip, so the repair commands act there. Parasitics are estimated from
 # placement, because a database read from disk carries no global route for
 # the timer. The egress bus stays with its one-corner window check, as in
-# the frozen stages.
+# the frozen stages. Hold is left to the rounds on extracted wires below.
+# The estimates give every clock wire the platform's Metal2 resistance,
+# while the long clock wires run on Metal4 and Metal5. On the r15 database
+# the 152 endpoints under 0.05 ns on estimates had their capture clock
+# 0.210 ns later on average than on the frozen chip's extracted wires (the
+# launch and data 0.046 ns later), and only 2 of them were under 0.05 ns
+# there, yet a hold repair here added 149 delay cells.
 repair_design
 set_false_path -to [get_clocks OCLK]
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
 unset_path_exceptions -to [get_clocks OCLK]
 connect_supplies
 legalize_changed $block $frozen
@@ -409,24 +414,27 @@ proc net_pins {block} {
 }
 
 # Hold on extracted wires
-# The repair above judges hold on placement estimates, which in run r13 left
-# one added scan hop 0.084 ns short at fast on sign-off's extraction. The
-# routed ECO is therefore extracted in a session of its own, as in the
-# frozen post-route stage, because extraction drops the router's patches at
-# the macro pins. Shift mode is timed on the same SPEF in a session with
-# the shift SDC, because this one holds the functional SDC. Rounds go on
-# until an extraction shows no miss in either mode, or after three repairs.
+# The routed ECO is extracted in a session of its own, as in the frozen
+# post-route stage, because extraction drops the router's patches at the
+# macro pins. Shift mode is timed on the same SPEF in a session with the
+# shift SDC, because this one holds the functional SDC. A round repairs
+# when an endpoint of either mode is under 0.02 ns. That is below every
+# endpoint that the frozen post-route rounds leave (0.045 ns and more), so
+# untouched paths start no round, and above the 0.011 ns by which this
+# extraction read the r15 shift hop worse than sign-off's. Rounds go on
+# until an extraction shows no endpoint under it, or after three repairs.
 set hold_base $::env(ECO_OUT)/6_3_eco_hold
 set shift_report $::env(FLOW_REPORTS)/6_eco_hold_shift.txt
 set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd3_1] 0]
 set shift_delays 0
 set hold_rounds {}
+set hold_trigger 0.02
 for {set round 0} {$round <= 3} {incr round} {
   write_db $hold_base.odb
   exec env EXTRACT_DB=$hold_base.odb EXTRACT_SPEF=$hold_base.spef \
     openroad -no_init -no_splash -exit flow/scripts/extract.tcl >@ stdout 2>@ stderr
-  exec env SHIFT_DB=$hold_base.odb SHIFT_SPEF=$hold_base.spef SHIFT_MISSES=$shift_report \
-    openroad -no_init -no_splash -exit eco/shift_misses.tcl >@ stdout 2>@ stderr
+  exec env SHIFT_DB=$hold_base.odb SHIFT_SPEF=$hold_base.spef SHIFT_MISSES=$shift_report SHIFT_MARGIN=$hold_trigger \
+    openroad -no_init -no_splash -exit flow/scripts/shift_misses.tcl >@ stdout 2>@ stderr
   file delete $hold_base.odb
   estimate_parasitics -placement
   read_spef $hold_base.spef
@@ -439,7 +447,7 @@ for {set round 0} {$round <= 3} {incr round} {
     set first [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack] 0]
     set func_worst [expr {min($func_worst, [get_property $first slack])}]
     foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max 0.0] {
+        -endpoint_path_count 1 -slack_max $hold_trigger] {
       dict set func_misses [get_full_name [get_property $path endpoint]] 1
     }
   }
@@ -460,8 +468,8 @@ for {set round 0} {$round <= 3} {incr round} {
   if {$shift_corners != 2} {
     error "eco: shift mode hold was not read at both corners ($shift_report)"
   }
-  set line [format "extraction %d: %d hold endpoints miss in func, worst %.3f ns; %d in shift, worst %.3f ns" \
-    $round [dict size $func_misses] $func_worst [dict size $shift_misses] $shift_worst]
+  set line [format "extraction %d: %d hold endpoints under %.2f ns in func, worst %.3f ns; %d in shift, worst %.3f ns" \
+    $round [dict size $func_misses] $hold_trigger $func_worst [dict size $shift_misses] $shift_worst]
   puts "eco: $line"
   lappend hold_rounds $line
   if {([dict size $func_misses] == 0 && [dict size $shift_misses] == 0) || $round == 3} {

@@ -91,6 +91,80 @@ proc balance_changes {db spef} {
   return $changes
 }
 
+# Scan shift hold
+# The functional SDC leaves scan_en free, so most shift hops are repaired in
+# func mode, but a hop whose two ends are on different functional clocks is
+# timed on one pad only in shift mode. In run r15 the window step delayed
+# the CCLK leaf of u_retire_sync.capture by two buffers (0.104 ns at fast),
+# and its hop from u_egress.retire_toggle (an ICLK register) was left at
+# +0.004 ns in shift mode, which no func round read. Each extraction is
+# therefore also timed with the shift SDC in a session of its own, and a
+# shift endpoint under the func hold margin gets a delay cell at its pin.
+set ::shift_margin 0.05
+proc shift_hold {db spef} {
+  set report [string map {.spef .shift.txt} $spef]
+  exec env SHIFT_DB=$db SHIFT_SPEF=$spef SHIFT_MISSES=$report SHIFT_MARGIN=$::shift_margin \
+    openroad -no_init -no_splash -exit [file join $::script_dir shift_misses.tcl] >@ stdout 2>@ stderr
+  set endpoints [dict create]
+  set worst [dict create]
+  set in [open $report]
+  foreach line [split [string trim [read $in]] \n] {
+    lassign [regexp -all -inline {\S+} $line] kind corner slack endpoint
+    if {$kind eq "worst"} {
+      dict set worst $corner $slack
+    } elseif {$kind eq "miss" && (![dict exists $endpoints $endpoint] || [dict get $endpoints $endpoint] > $slack)} {
+      dict set endpoints $endpoint $slack
+    }
+  }
+  close $in
+  if {[dict size $worst] != 2} {
+    error "post_route: shift mode hold was not read at both corners ($report)"
+  }
+  return [list $endpoints $worst]
+}
+
+# Func slack of the worst path to a pin, or an empty string if none is timed
+proc pin_slack {pin delay} {
+  set paths [find_timing_paths -to $pin -path_delay $delay -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Shift endpoints that can take a delay cell: func mode holds them above the
+# margin, and their func setup slack is above 1.0 ns (the cell adds about
+# 0.6 ns at slow). Endpoints under the margin in both modes are left to
+# repair_timing, which sees them in func mode.
+proc shift_actionable {endpoints} {
+  set actionable [dict create]
+  dict for {name slack} $endpoints {
+    set pin [sta::find_pin $name]
+    if {$pin in {"" NULL}} {
+      error "post_route: shift mode endpoint $name is not in the database"
+    }
+    set func_hold [pin_slack $pin min]
+    set func_setup [pin_slack $pin max]
+    if {($func_hold ne "" && $func_hold < $::shift_margin) || ($func_setup ne "" && $func_setup < 1.0)} {
+      puts [format "post_route: shift endpoint %s (%.3f ns) left, func hold %s, setup %s" \
+        $name $slack $func_hold $func_setup]
+      continue
+    }
+    dict set actionable $name $slack
+  }
+  return $actionable
+}
+
+proc repair_shift_hold {round endpoints} {
+  set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd3_1] 0]
+  dict for {name slack} $endpoints {
+    set tag [incr ::hold_delay_count]
+    insert_buffer -buffer_cell $delay_cell -load_pins [sta::find_pin $name] \
+      -buffer_name hold_shift_$tag -net_name hold_shift_net_$tag
+    puts [format "post_route: round %d, shift endpoint %s (%.3f ns) given a delay cell" $round $name $slack]
+  }
+}
+
 # Nets and drivers that the changes name, marked do-not-touch
 proc held_for_changes {changes} {
   set block [ord::get_db_block]
@@ -232,7 +306,7 @@ proc hold_misses {} {
 # legalizer moved every cell by up to 137 um, 3,199 nets were routed again,
 # clock nets among them, and the fast hold slack fell from +0.050 ns after
 # the repair to -0.091 ns on 128 scan paths.
-proc repair_round {round changes} {
+proc repair_round {round changes shift_endpoints} {
   set block [ord::get_db_block]
   set before [net_pins]
   set placed [dict create]
@@ -301,6 +375,7 @@ proc repair_round {round changes} {
     }
     puts "post_route: round $round, pass $pass, [dict size $pins] macro inputs given a delay cell"
   }
+  repair_shift_hold $round $shift_endpoints
   unset_path_exceptions -to [get_clocks OCLK]
   connect_supplies
 
@@ -368,19 +443,22 @@ for {set round 0} {$round <= 5} {incr round} {
   }
   read_extracted $round_db $spef_base.spef
   set changes [concat [electrical_changes $round_db $spef_base.spef] [balance_changes $round_db $spef_base.spef]]
+  lassign [shift_hold $round_db $spef_base.spef] shift_endpoints shift_worst
   if {$round > 0} {
     file delete $round_db
   }
   write_stage_summary 5_4_post_route_round$round
   lassign [hold_misses] misses worst
-  set line [format "extraction %d: %d hold endpoints miss, worst %.3f ns; %d electrical and clock changes" \
-    $round $misses $worst [llength $changes]]
+  set shift_endpoints [shift_actionable $shift_endpoints]
+  set line [format "extraction %d: %d hold endpoints miss, worst %.3f ns; %d shift endpoints to delay (under %.2f ns), worst %.3f ns slow, %.3f ns fast; %d electrical and clock changes" \
+    $round $misses $worst [dict size $shift_endpoints] $::shift_margin \
+    [dict get $shift_worst slow] [dict get $shift_worst fast] [llength $changes]]
   puts "post_route: $line"
   lappend rounds $line
-  if {($round > 0 && $misses == 0 && [llength $changes] == 0) || $round == 5} {
+  if {($round > 0 && $misses == 0 && [dict size $shift_endpoints] == 0 && [llength $changes] == 0) || $round == 5} {
     break
   }
-  set changed [repair_round $round $changes]
+  set changed [repair_round $round $changes $shift_endpoints]
   lappend rounds "round $round: $changed nets routed again"
 }
 set antenna_nets [check_antennas -report_file $::env(FLOW_REPORTS)/5_4_post_route_antennas.rpt]
