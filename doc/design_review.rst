@@ -1,15 +1,17 @@
 Neap-TSI design review
 ======================
 
-The plan was read against the requirements by reviewers who had no part in
-it, with the job of breaking it by working concrete cases through it. Each
-finding below was checked and the specification was changed before the RTL
-was written. A second reading of the plan gave findings S1 to S5, which are
-folded into the specification in the same way. Findings F1 to F4 came from
-the first full sign-off run (run record r06) and changed the RTL or the
-flow before RTL freeze, and F5 and F6 from the outline work of run record
-r10. The last column names the
-testbench run (``+test=NAME``), proof or flow run that covers the case.
+The plan was read against the requirements by working concrete cases
+through it, with the aim of breaking it. Each finding below was checked and
+the specification was changed before the RTL was written. A second reading
+of the plan gave findings S1 to S5, which are folded into the specification
+in the same way. Findings F1 to F4 came from the first full sign-off run
+(run record r06) and changed the RTL or the flow before RTL freeze, and F5
+and F6 from the outline work of run record r10. Findings V1 to V7 came
+from a reading of release 1.1 against its run records, constraints, flow
+scripts and worst paths, and a clean rebuild of its commit. The last
+column names the testbench run (``+test=NAME``), proof or flow run that
+covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +202,60 @@ testbench run (``+test=NAME``), proof or flow run that covers the case.
      - The muxes' test inputs join the ``cclk`` pad net after the trees are
        built.
      - shift-mode hold and setup at sign-off
+   * - V1
+     - A clean checkout of the release 1.1 commit failed the ECO level's
+       record check (``eco_instance_change_pct`` 0.816 against 0.294 in
+       its runs/signoff.csv, which still held run r13's figures), and runs
+       r13 to r15 judged no locked limits, because none lay beside their
+       checkouts.
+     - serious
+     - The release commit holds the runs/signoff.csv that a record run of
+       the same flow inputs wrote (run r16), and the release run is a clean
+       clone of that commit beside the locked limits.
+     - run r17: ``make signoff`` and ``--release`` with lock and record
+       judged
+   * - V2
+     - The frozen chip's smallest margin was shift hold at fast, +0.004 ns
+       from ``u_egress.retire_toggle`` to ``u_retire_sync.capture``. The
+       post-route rounds read func mode only, and the CCLK window step had
+       delayed the capture leaf (``clkbuf_leaf_51_core_cclk_regs``) by two
+       buffers, 0.104 ns at fast.
+     - serious
+     - Each post-route extraction is also timed with the shift SDC, and a
+       shift endpoint under the 0.05 ns func margin gets a delay cell.
+     - sign-off hold in shift at every corner (runs r16, r17)
+   * - V3
+     - The ECO's hold repair on placement estimates added 149 delay cells.
+       On estimates the capture clocks of the 152 endpoints under 0.05 ns
+       arrived 0.210 ns later on average than on the extracted wires,
+       where only 2 of them were under 0.05 ns.
+     - minor
+     - The ECO repairs hold only on extracted wires, in func and shift
+       mode, where an endpoint is under 0.02 ns.
+     - ECO change table and ``eco_instance_change_pct`` (run r17)
+   * - V4
+     - Mutants 16 and 18 survived, and the README cited proofs that were
+       not kept. A test-mode reset with the clock stopped, one retire after
+       the last, shows mutant 18 at the pins once seven reframes follow.
+     - minor
+     - ``+test=testreset`` gains that case. Mutant 16 changes no output,
+       which formal/mutant16.sby proves in ``make prove``.
+     - mutants (29 of 30); formal/mutant16.sby and formal/mutant18.sby
+   * - V5
+     - The four-state reset check, the scan shift simulation and the
+       egress window were run on the ECO only by hand.
+     - minor
+     - The ECO step of ``make signoff`` runs all three on the ECO's
+       outputs and patched RTL (``make eco-own-checks``).
+     - run r17
+   * - V6
+     - The power breakdown in the specification came from run r09, before
+       the outline, the test clock taps and the clock work.
+     - minor
+     - ``make power-report`` on the release database.
+     - specification, Power (run r17)
+   * - V7
+     - Run r15 began at the post-route stage from run r13's databases.
+     - minor
+     - Release 1.2 is built from an empty build folder.
+     - run r17
