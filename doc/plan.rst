@@ -566,6 +566,16 @@ paths' setup slack less 0.1 ns, and the rounds repeat on the new
 extraction. The latest subtree, the ingress store's head registers, stays
 where it is, because a buffer can only add delay.
 
+A delayed CCLK leaf can take hold from a shift path whose launch is an
+ICLK register, since in shift mode both trees hang on the ``cclk`` pad and
+func mode never times the pair. In run r15 the two window buffers on the
+leaf of ``u_retire_sync.capture`` left its hop from
+``u_egress.retire_toggle`` at +0.004 ns at fast. Each post-route
+extraction is therefore timed with the shift SDC as well, and a shift
+endpoint under the 0.05 ns hold margin of func mode gets an
+sg13g2_dlygate4sd3_1 at its pin, provided func mode holds it above the
+margin and leaves it over 1.0 ns of setup slack (run record r16).
+
 Elastic store pointers
 ~~~~~~~~~~~~~~~~~~~~~~
 
