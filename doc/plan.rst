@@ -817,7 +817,7 @@ million, and the other four outputs hardly move. The output pads take::
      = 1.35 G/s x 51.3 pJ = 69 mW
 
 with a the transitions per line cycle of a data pin. The core part is the
-38 mW measured in run r09 below, on the same traffic.
+39 mW measured in run r17 below, on the same traffic.
 
 The figure includes the board load and the pad drivers on IOVDD at 3.3 V,
 and the core logic, clock trees, macros and the core side of the pads on
@@ -828,7 +828,7 @@ corners. At the fast corner's 3.6 V I/O supply the output pads alone take
 about (3.6 / 3.3)\ :sup:`2` x 69 = 82 mW. The macro figure rests on the
 kit's Liberty model of the SRAM and is an estimate.
 
-.. list-table:: Power on the sustained workload, run r09 (commit ba61487), typ_1p20V_25C, mW
+.. list-table:: Power on the sustained workload, run r17 (release 1.2, commit 83a1bfc), typ_1p20V_25C, mW
    :header-rows: 1
 
    * - group
@@ -844,58 +844,58 @@ kit's Liberty model of the SRAM and is an estimate.
      - 0.00
      - 0.005
      - 13.34
-     - 13.2%
+     - 13.0%
    * - clock trees (buffers, inverters, gates, muxes, clock nets)
-     - 2,022
-     - 5.00
-     - 3.56
+     - 2,361
+     - 5.72
+     - 3.89
      - 0.002
-     - 8.56
-     - 8.4%
+     - 9.61
+     - 9.4%
    * - registers (flops and latches)
      - 5,725
-     - 10.25
-     - 0.40
+     - 10.26
+     - 0.58
      - 0.004
-     - 10.66
-     - 10.5%
+     - 10.85
+     - 10.6%
    * - hold and delay cells
-     - 4,166
-     - 0.72
-     - 0.25
-     - 0.002
-     - 0.97
-     - 1.0%
+     - 2,072
+     - 0.52
+     - 0.15
+     - 0.001
+     - 0.67
+     - 0.7%
    * - other logic
-     - 18,609
-     - 1.17
-     - 3.46
+     - 18,572
+     - 1.22
+     - 3.55
      - 0.003
-     - 4.63
-     - 4.6%
+     - 4.77
+     - 4.7%
    * - output pads, 8 pF board load
      - 38
-     - 9.50
+     - 9.49
      - 53.71
      - 0.000
      - 63.21
-     - 62.3%
+     - 61.6%
    * - input and supply pads
      - 57
      - 0.04
      - 0.04
      - 0.000
-     - 0.08
+     - 0.09
      - 0.1%
    * - total
-     - 30,627
-     - 40.02
-     - 61.41
+     - 28,835
+     - 40.58
+     - 61.93
      - 0.015
-     - 101.44
+     - 102.53
      - 100%
 
-The table comes from ``make power-report`` on the final database of r09 and
+The table comes from ``make power-report`` on the final database of r17 and
 its SPEF, with the activity of the sustained workload run on the final
 netlist (a SAIF of the whole 195 us run). The corner is the one at which
 the sign-off command reports its power figure. The groups must add up to
@@ -913,20 +913,21 @@ the 1.233 billion transitions a second that the SAIF gives them, which
 shows that the pad figure is counted at the 3.3 V I/O supply. OpenSTA takes
 the macros' read-data pins for register outputs and drops their activity,
 so those 384 nets and the cells that they drive lack about 0.15 mW here.
-The sign-off figure of the same run, 101.6 mW, has them.
+The sign-off figure of the same database, 102.7 mW (run r16), has them.
 
 The core ring is on TopMetal1 and TopMetal2 and is fed by the three VDD and
 three VSS pads on the north and south edges. The mesh is TopMetal1
 (vertical) and TopMetal2 (horizontal), with Metal1 rails, and Metal5
 stripes cross each macro's Metal4 supply pins. Signals stay on Metal1 to
-Metal5. The core draws about 32 mA (38.3 mW at 1.2 V), and in r09 the
-static drop was 6.2 mV on VDD and 6.1 mV on VSS (0.51%), against 3% per
-rail. Most of it builds up along the TopMetal1 straps between the north
-and south ends and the middle of the 3.2 mm core. The 1,033 um core of r09
-has 13 to 14 straps of each net, so a strap carries about 2.3 mA. A 5 um
-strap of 3,224 um at 0.021 ohm per square is 13.5 ohm, and fed from both
-ends it drops I x R / 8 = 4 mV at its middle. The ring and the pad
-connections add about 2 mV.
+Metal5. The core draws about 33 mA (39.2 mW at 1.2 V), and in run r16 the
+static drop was 6.29 mV on VDD and 6.11 mV on VSS (0.52%), against 3% per
+rail, with its worst points at x about 750 um and
+y about 2,355 um. Most of it builds up along the TopMetal1 straps between
+the north and south ends and the middle of the 3.2 mm core. The 907 um
+core has 12 straps of each net at a pitch of 75.6 um, so a strap carries
+about 2.7 mA. A 5 um strap of 3,224 um at 0.021 ohm per square is 13.5
+ohm, and fed from both ends it drops I x R / 8 = 4.6 mV at its middle. The
+ring and the pad connections add about 2 mV.
 
 
 Timing budgets
