@@ -146,7 +146,7 @@ There is no model of the shift mode.
 Each model has 85 pins and 136 arcs, at every corner and at both levels.
 The figures below are from the slow model of the frozen chip, made from the
 final database of run r09, with output delays read at the board load of
-8 pF. Runs r13 and r15 built the views of both levels again on the 52%
+8 pF. Runs r13, r15 and r17 built the views of both levels again on the 52%
 outline, and the view script's own check passed on each (every free port carries an arc,
 every clock port is a clock pin), but its figures were not read into this
 table. The ECO's models have the same arcs, and their figures differ from

@@ -190,3 +190,23 @@ reasons.
      - 0
      - 28,935
      - 644,803
+   * - r16 record run: shift-mode hold in the post-route rounds, ECO hold on extracted wires only, signoff run --record
+     - 38b4fd2 (figures committed in 83a1bfc)
+     - both levels SIGNOFF PASS
+     - +0.081 (sign-off, func slow, out_data[2] against OCLK)
+     - 0
+     - +0.049 (sign-off, func and shift fast)
+     - 0
+     - 0
+     - 28,937
+     - 644,847
+   * - r17 release run of release 1.2: clean clone, empty build, make signoff, then signoff run --release at both levels
+     - 83a1bfc (release 1.2)
+     - both levels SIGNOFF PASS, lock and record judged
+     - +0.081 (sign-off, func slow, out_data[2] against OCLK)
+     - 0
+     - +0.049 (sign-off, func and shift fast)
+     - 0
+     - 0
+     - 28,937
+     - 644,847

@@ -2,26 +2,30 @@
 
 Neap-TSI is a SONET/SDH time-slot interchange for one direction of an STS-48 (STM-16) line. It takes the 32-bit telecom bus from a low-order pointer aligner, stores the 4,032 VT1.5/TU-12 payload bytes of every row in four copies of a ping-pong row store, and sends them out on a second telecom bus in the order that a connection map gives, with a fixed latency of 1,088 line cycles. The host loads a standby map over SPI and swaps it in at a multiframe boundary without losing or repeating a byte. The chip is one flat design in IHP SG13G2 at 100 MHz with ten SRAM macros and 95 pads.
 
-![routed chip, run r15](runs/layout.png)
+![routed chip, run r17](runs/layout.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit f2731d9. A clean checkout of it rebuilds every result with `make signoff THREADS=10`: the chip from synthesis to a filled GDS with seal ring, `signoff run` of both levels, the own checks, the ECO, the hand-off views of both levels, the pad list, the ECO change table and the picture above. Run record r15 is that run, with `signoff run --release` of both levels on the same build; the figures below come from it unless a row names another run. Its build began at the post-route stage from the databases of run r13, whose stage inputs are the same file for file (the content stamps are equal). Later commits add run records and documents only and change no input of the flow. Release 1.0 (commit a130bf6, run r13) failed macro input slew at both levels and ECO hold, and is superseded.
+Release 1.2 is commit 83a1bfc. Run record r17 is its release run: a clean clone of the repository beside the locked limits, with an empty build folder, ran `make signoff THREADS=10` and then `signoff run --release` of both levels on the same build, with the lock and the record judged at every run. The clone was made at 7f216f9 and moved to 83a1bfc during the route stage, before any sign-off check. The two commits differ only in runs/signoff.csv and a run record, which no stage reads. runs/signoff.csv was written by run r16, a record run of the same flow inputs at the same thread count, whose build began at the post-route stage from run r15's databases. The figures below come from r17 unless a row names another run. Later commits add documents only and change no input of the flow.
 
-**Both levels are signed off.** `make signoff` gave `SIGNOFF PASS neap_tsi: 29 passed` and `SIGNOFF PASS neap_tsi_eco: 29 passed`, and `--release` gave `SIGNOFF PASS neap_tsi: 30 passed` and `SIGNOFF PASS neap_tsi_eco: 30 passed; not applicable: lock, rebuilt, levels, faults`. signoff/pending is empty. The smallest margin is shift-mode hold at fast, +0.004 ns on the hop from the egress retire toggle to its synchronizer in the frozen chip (+0.048 ns after the ECO's hold round).
+**Both levels are signed off.** `make signoff` gave `SIGNOFF PASS neap_tsi: 31 passed; not applicable: frozen, rebuilt, levels` and `SIGNOFF PASS neap_tsi_eco: 31 passed; not applicable: rebuilt, levels, faults`, and `--release` gave `SIGNOFF PASS neap_tsi: 31 passed; not applicable: frozen, rebuilt, levels` and `SIGNOFF PASS neap_tsi_eco: 31 passed; not applicable: rebuilt, levels, faults`. signoff/pending is empty. The smallest margin of the frozen chip is now func and shift hold at fast, +0.049 ns, and the ECO changes 0.300% of the cells against 2%.
+
+### Earlier releases
+
+Release 1.1 (commit f2731d9, run r15) does not pass from its own checkout. A clean checkout of it, placed beside the locked limits and run once with `make signoff THREADS=10` from an empty build folder, gave `SIGNOFF PASS neap_tsi: 31 passed; not applicable: frozen, rebuilt, levels` with every figure equal to r15's, then `SIGNOFF FAIL neap_tsi_eco (not signed off): 30 passed; failed: record` (`eco_instance_change_pct: 0.81568, recorded as 0.29381`), and `make signoff` exited with an error. runs/signoff.csv at f2731d9 still held run r13's figures, because r15 renewed the file with `--record` and it was committed only in 43bf5be. Every verdict of runs r13 to r15 also reads `not applicable: lock`, since those runs had no locked limits beside their checkouts; the rebuild above judged the lock, and it passed. Release 1.0 (commit a130bf6, run r13) failed macro input slew at both levels and ECO hold.
 
 ## Targets and results
 
-| target | limit | measured (run r15) |
+| target | limit | measured (run r17) |
 |---|---|---|
 | payload words per row, sustained workload | 1,008 | 1,008 |
 | row latency | at most 1,104 line cycles | 1,088 |
 | latency spread over rows and a swap | 0 | 0 |
 | bench on the synthesized and final netlists | every run | 22 of 22 |
 | line and branch coverage | 90% | 99.5% of lines, 98.7% of branches |
-| mutants caught | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 |
 | setup, func, every corner, extracted | 0 ns | +0.081 ns (slow, `out_data[2]` against OCLK); registers +0.366 ns |
-| hold, func and shift, every corner | 0 ns | func +0.049 ns, shift +0.004 ns (fast) |
+| hold, func and shift, every corner | 0 ns | func +0.049 ns, shift +0.049 ns (fast); the retire toggle hop +0.249 ns (r16, OpenSTA without OCV) |
 | setup, shift, every corner | 0 ns | 0.000 ns where the chains' head latches borrow (at most 11.08 of 20.66 ns at slow); `spi_miso` +0.491 ns |
 | egress window at the pins | 1.05 to 6.474 ns | 3.851 to 6.380 (slow), 1.400 to 2.735 (fast) |
 | slew at macro inputs | 0.595 ns at slow | passed, 0 pins over at every corner |
@@ -34,21 +38,19 @@ Release 1.1 is commit f2731d9. A clean checkout of it rebuilds every result with
 | die area (outline goal) | at most 6,270,000 um2 | 6,264,160 um2 (1,598 x 3,920 um) |
 | core aspect ratio | near 3:1 | 3.55 (the floorplan check allows up to 4:1) |
 | power, sustained workload | specification: about 107 mW | 102.7 mW (63.3 mW in the output pads) |
-| ECO instance change | at most 2% | 0.816% (238 cells added as sign-off counts them, 243 by the ECO script; none moved or removed) |
+| ECO instance change | at most 2% | 0.300% (87 cells added as sign-off counts them, 90 by the ECO script; none moved or removed) |
 
-Closed: the specification, model, RTL, testbench, proofs, constraints, the 52% outline, the test clock taps at the `cclk` pad, the flow to a routed, filled GDS with seal ring, DRC, LVS, timing of both modes at every corner, macro input slews, the CCLK skew target, the ECO with hold judged on extracted wires, the hand-off views of both levels, the pad list with board timing, the ECO record, the power breakdown, and CI (`make ci`).
+Closed: the specification, model, RTL, testbench, proofs, constraints, the 52% outline, the test clock taps at the `cclk` pad, the flow to a routed, filled GDS with seal ring, DRC, LVS, timing of both modes at every corner with shift hold repaired in the post-route rounds, macro input slews, the CCLK skew target, the ECO with hold repaired on extracted wires only and its own checks in `make signoff`, the hand-off views of both levels, the pad list with board timing, the ECO record, the power breakdown, and CI (`make ci`).
 
 Open:
 
-- Two mutants survive, and no test was written for them, because no input that the specification allows makes either visible at the pins. Mutant 16 inverts the test enable of copy 1's capture clock gate: the capture registers then load in cycles whose value is never used. An SBY proof (abc pdr) of a miter of the copy with the write distributor, read scheduler and lane merge found the self-test results and merged words equal at every step, assuming self-test and traffic at least 16 cycles apart, as the register file's one change per SPI frame ensures; it was run outside the repository and is not kept. The scan shift simulation fails on a netlist with that pin inverted. Mutant 18 leaves `retire_previous` without its reset: its input is cleared by the same core reset, which lasts at least one CCLK edge, and in test mode with the clock stopped the one extra retire event carries sequence number 0, which no row has after a reset.
-
-- The ECO's hold repair on placement estimates added 149 delay cells in run r15, against one in r13, before the extracted hold round found every functional endpoint met. Whether they are all needed was not tested; the clock window buffers of the frozen post-route stage, which the estimates read differently from the extracted wires, are the likely cause. The change stays at 0.816% against 2%.
+- Mutant 16 survives. It inverts the test enable of copy 1's capture clock gate, so the capture registers also load in cycles whose value is never used. No output of the chip changes, and the testbench may not look inside the design, so no test can catch it: formal/mutant16.sby (abc pdr, run by `make prove`) proves the self-test results and merged words of the real copy, write distributor, read scheduler and lane merge equal at every step, assuming self-test and traffic at least 16 cycles apart, as the register file's one change per SPI frame ensures. Its `every_cycle` task, which must fail, shows that the lane byte itself differs in the unused cycles. The scan shift simulation fails on a netlist with that pin inverted. The loss is power only, which no check bounds.
 
 Exempted or unchecked:
 
 - Output pad capacitance. The kit's Liberty limits the pad pin of sg13g2_IOPadOut16mA to 2.10 pF at the slow corner (sg13g2_IOPadTriOut16mA 2.22 pF), below the specification's 8 pF board load, while the delay tables of those pins run to 15 pF (10 pF for the three-state pad). signoff/neap_tsi.toml therefore exempts the pad pins of every output pad from the capacitance check (`[[timing.macro_pin]]`), and their timing into 8 pF is still checked from the tables.
 - The hand-off SPEF is one extraction model for every corner, and the Liberty views were not read into another tool (doc/integration.rst lists what was not checked on each view).
-- The project's own checks run on the frozen chip only in `make signoff`; doc/eco.rst says which were run on the ECO database.
+- formal/mutant18.sby holds `test_mode` constant in each task, so entry into and exit from test mode are not covered there; the bench's `testreset` run catches mutant 18 through a stopped-clock test-mode reset followed by seven reframes.
 - The release run of the frozen level leaves out the kit's extra DRC rules, as the command does for a design of over 10,000 cells; `make signoff` ran them and they passed.
 
 ## Layout of the repository
@@ -58,7 +60,7 @@ Exempted or unchecked:
 | rtl/ | SystemVerilog, one module per file; top `neap_tsi` (pads and `tsi_core`) |
 | tb/ | self-checking testbench and the behavioural SRAM models |
 | model/ | reference model; writes and checks the case files in tests/cases/ |
-| formal/ | SBY proofs: macro exclusivity, Gray pointers |
+| formal/ | SBY proofs: macro exclusivity, Gray pointers, the two mutants that no pin shows in functional mode |
 | constraints/ | SDC by mode: `neap_tsi_func.sdc`, `neap_tsi_shift.sdc` |
 | flow/ | ORFS synthesis configuration and the project's OpenROAD stages |
 | scripts/ | the project's own checks: floorplan and scan targets, scan shift simulation, four-state reset check, clock and egress window tables |
@@ -75,7 +77,7 @@ The project needs the `signoff` command of this machine, which is the project's 
 
 The test command that CI runs is `make ci`: the lock, design and bench checks of `signoff`, coverage and mutants, the reference model's case files, the proofs, the four-state reset check, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan shift simulation.
 
-`make signoff` rebuilds the chip from a clean checkout to a GDS with seal ring and fill, runs `signoff run signoff/neap_tsi.toml` (both modes, every corner), then the project's own checks on the final database, then the ECO and `signoff run signoff/neap_tsi_eco.toml`, and last the hand-off views of both levels (`make views`, build/views/), the pad list (`make pad-list`), the ECO change table (`make eco-changes`) and the picture of the routed chip (`make final-picture`). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make congestion-map` draws the routing demand of the global route, and `make power-report` the power by group on the workload (about ten minutes, outside `make signoff`). The own checks are:
+`make signoff` rebuilds the chip from a clean checkout to a GDS with seal ring and fill, runs `signoff run signoff/neap_tsi.toml` (both modes, every corner), then the project's own checks on the final database, then the ECO, `signoff run signoff/neap_tsi_eco.toml` and the own checks on the ECO's outputs (`make eco-own-checks`: the scan shift simulation, the four-state reset check on the patched RTL and the egress window), and last the hand-off views of both levels (`make views`, build/views/), the pad list (`make pad-list`), the ECO change table (`make eco-changes`) and the picture of the routed chip (`make final-picture`). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make congestion-map` draws the routing demand of the global route, and `make power-report` the power by group on the workload (about ten minutes, outside `make signoff`). The own checks are:
 
 | script | what it holds |
 |---|---|
