@@ -442,6 +442,11 @@ Addresses are byte addresses of 32-bit registers. An unlisted address reads
      - 0
      - [15:0] active map words read with at least one entry whose source
        is 4,032 or more, saturating
+   * - 0x3C
+     - REVISION
+     - RO
+     - 0x00
+     - [7:0] silicon revision
 
 CTRL.ENABLE lets the datapath write and read the data macros. With it at 0
 the receiver still frames and the generator still sends overhead, with
@@ -451,6 +456,17 @@ be changed while ENABLE is 0.
 
 STATUS.RUNNING is 1 when the datapath is out of reset on both clocks.
 STATUS.MBIST_DONE stays set from the end of a test until the next START.
+
+MAP_ERRORS counts one per map word, however many of its four entries are
+out of range. A write of any value clears it, and a word counted in the
+cycle of the write counts as 1 after the clear.
+
+REVISION tells which revision of the silicon the host talks to. It reads
+0x00 on the frozen chip, 0x02 after the force-AIS change and 0x01 after
+the metal-only change described below. Each bit is driven by one of a
+tie-high and a tie-low cell placed beside each other, so one metal
+connection sets the bit and a change on the metal masks alone can give a
+new value.
 
 An ALARM bit is set by its event and cleared by writing 1 to it. An event
 in the same cycle as the clearing write wins. ``irq_n`` is driven low
@@ -481,6 +497,25 @@ while any ALARM bit with its IRQ_MASK bit set is 1.
      - a swap taking effect
    * - MBIST_DONE
      - the end of a self-test
+
+MAP_ERRORS read-and-clear (revision 0x01)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the frozen chip the host reads MAP_ERRORS and then writes it to clear
+it, and a word counted between the read and the write is lost. The
+metal-only change makes the register read-and-clear, and REVISION then
+reads 0x01. The force-AIS chip keeps the frozen behaviour.
+
+After the change a read of MAP_ERRORS returns the count and clears it in
+the same core cycle. A word counted in that cycle is not in the value
+returned and counts as 1 after the clear. No word is lost between reads,
+so the sum of the values that the host reads equals the number of words
+counted. A write still clears the count as before.
+
+The clear takes effect once the read's address byte is taken, at bit 16
+of the frame. A frame that is cut after that loses the count, whether it
+ends at bit 16 or inside the data bits (at bit 40, for example). A frame
+cut before bit 16 reads nothing and clears nothing.
 
 Map access
 ~~~~~~~~~~
@@ -535,3 +570,8 @@ Requests that meet
      - refused, ENABLE stays 0, ALARM.REFUSED
    * - alarm event and its clearing write in one cycle
      - the event wins and the bit stays set
+   * - map word counted and MAP_ERRORS written in one cycle
+     - MAP_ERRORS is 1 after the write
+   * - map word counted and MAP_ERRORS read in one cycle
+     - the read returns the count without the word. Revision 0x01 then
+       holds 1, the other revisions hold the count plus 1

@@ -1,6 +1,7 @@
+diff -ruN a/rtl/tsi_core.sv b/rtl/tsi_core.sv
 --- a/rtl/tsi_core.sv
 +++ b/rtl/tsi_core.sv
-@@ -76,6 +76,7 @@
+@@ -77,6 +77,7 @@
    logic        lane_row_start;
    logic [3:0]  lane_seq;
    logic [3:0]  lane_idle;
@@ -8,7 +9,7 @@
    logic        map_error;
    logic        collision;
    logic        merge_valid;
-@@ -442,6 +443,7 @@
+@@ -448,6 +449,7 @@
      .lane_row_start (lane_row_start),
      .lane_seq       (lane_seq),
      .lane_idle      (lane_idle),
@@ -16,7 +17,7 @@
      .map_error      (map_error),
      .collision      (collision)
    );
-@@ -455,6 +457,7 @@
+@@ -461,6 +463,7 @@
      .lane_row_start (lane_row_start),
      .lane_seq       (lane_seq),
      .lane_idle      (lane_idle),
@@ -24,7 +25,7 @@
      .out_valid      (merge_valid),
      .out_word       (merge_word)
    );
-diff -ru a/rtl/tsi_lane_merge.sv b/rtl/tsi_lane_merge.sv
+diff -ruN a/rtl/tsi_lane_merge.sv b/rtl/tsi_lane_merge.sv
 --- a/rtl/tsi_lane_merge.sv
 +++ b/rtl/tsi_lane_merge.sv
 @@ -1,4 +1,5 @@
@@ -51,7 +52,7 @@ diff -ru a/rtl/tsi_lane_merge.sv b/rtl/tsi_lane_merge.sv
    end
  
    always_ff @(posedge clk or negedge rst_n) begin
-diff -ru a/rtl/tsi_read_sched.sv b/rtl/tsi_read_sched.sv
+diff -ruN a/rtl/tsi_read_sched.sv b/rtl/tsi_read_sched.sv
 --- a/rtl/tsi_read_sched.sv
 +++ b/rtl/tsi_read_sched.sv
 @@ -34,6 +34,7 @@
@@ -121,3 +122,15 @@ diff -ru a/rtl/tsi_read_sched.sv b/rtl/tsi_read_sched.sv
    end
  
  endmodule
+diff -ruN a/rtl/tsi_regs.sv b/rtl/tsi_regs.sv
+--- a/rtl/tsi_regs.sv
++++ b/rtl/tsi_regs.sv
+@@ -463,7 +463,7 @@
+   end
+ 
+   assign revision[0] = revision_low[0];
+-  assign revision[1] = revision_low[1];
++  assign revision[1] = revision_high[1];
+   assign revision[2] = revision_low[2];
+   assign revision[3] = revision_low[3];
+   assign revision[4] = revision_low[4];

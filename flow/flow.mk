@@ -24,7 +24,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan macros pdn global_place place picture final-picture congestion-map FORCE
+.PHONY: synth floorplan macros pdn global_place spares place picture final-picture congestion-map FORCE
 
 # Synthesis
 SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) flow/config.mk flow/views.mk
@@ -87,7 +87,7 @@ macros: $(FLOW_OUT)/2_2_macros.odb
 # command line runs the stages without scan.
 FLOW_SCAN ?= $(wildcard flow/scan.mk)
 PDN_INPUT := $(if $(FLOW_SCAN),$(FLOW_OUT)/2_3_scan.odb,$(FLOW_OUT)/2_2_macros.odb)
-DETAIL_INPUT := $(if $(FLOW_SCAN),$(FLOW_OUT)/4_2_scan_stitch.odb,$(FLOW_OUT)/4_1_global_place.odb)
+DETAIL_INPUT := $(if $(FLOW_SCAN),$(FLOW_OUT)/4_2_scan_stitch.odb,$(FLOW_OUT)/4_1_spares.odb)
 
 $(FLOW_STAMPS)/pdn.sum: $(PDN_INPUT) FORCE
 	$(call content_stamp,$(STAGE_COMMON) flow/scripts/pdn.tcl $(PDN_INPUT))
@@ -102,6 +102,16 @@ $(FLOW_STAMPS)/global_place.sum: $(FLOW_OUT)/3_pdn.odb FORCE
 
 $(FLOW_OUT)/4_1_global_place.odb: $(FLOW_STAMPS)/global_place.sum
 	$(call openroad_stage,flow/scripts/global_place.tcl,$(FLOW_OUT)/3_pdn.odb,$@)
+
+# Spare clusters go in after global placement and ahead of the stitch, so
+# their flops join the chains.
+$(FLOW_STAMPS)/spares.sum: $(FLOW_OUT)/4_1_global_place.odb FORCE
+	$(call content_stamp,$(STAGE_COMMON) flow/scripts/scan_clocks.tcl flow/scripts/spares.tcl $(FLOW_OUT)/4_1_global_place.odb)
+
+$(FLOW_OUT)/4_1_spares.odb: $(FLOW_STAMPS)/spares.sum
+	$(call openroad_stage,flow/scripts/spares.tcl,$(FLOW_OUT)/4_1_global_place.odb,$@)
+
+spares: $(FLOW_OUT)/4_1_spares.odb
 
 $(FLOW_STAMPS)/place.sum: $(DETAIL_INPUT) FORCE
 	$(call content_stamp,$(STAGE_COMMON) flow/scripts/place.tcl $(DETAIL_INPUT))

@@ -6,8 +6,9 @@ SCAN_OUT ?= $(FLOW_OUT)
 SCAN_THREADS := $(if $(filter 1 2 3,$(FLOW_THREADS)),$(FLOW_THREADS),4)
 SCAN_REPLACE_INPUT ?= $(FLOW_OUT)/2_2_macros.odb
 SCAN_REPLACE_DB ?= $(SCAN_OUT)/2_3_scan.odb
-# The stitch reads a globally placed database, ahead of legalization.
-SCAN_STITCH_INPUT ?= $(FLOW_OUT)/4_1_global_place.odb
+# The stitch reads the globally placed database with its spare clusters,
+# ahead of legalization.
+SCAN_STITCH_INPUT ?= $(FLOW_OUT)/4_1_spares.odb
 SCAN_STITCH_DB ?= $(SCAN_OUT)/4_2_scan_stitch.odb
 SCAN_NETLIST ?= $(SCAN_OUT)/4_2_scan_stitch.v
 SCAN_REPORTS ?= $(SCAN_OUT)/reports

@@ -20,6 +20,23 @@ module sg13g2_slgcp_1 (
 
 endmodule
 
+// Tie cells of the REVISION register
+module sg13g2_tiehi (
+  output logic L_HI
+);
+
+  assign L_HI = 1'b1;
+
+endmodule
+
+module sg13g2_tielo (
+  output logic L_LO
+);
+
+  assign L_LO = 1'b0;
+
+endmodule
+
 // Data macro: read data is left free, and the pins are checked every step
 module RM_IHPSG13_1P_1024x32_c2_bm_bist (
   input  logic        A_CLK,

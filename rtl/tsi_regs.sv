@@ -69,6 +69,7 @@ module tsi_regs (
   localparam logic [7:0] ADDRESS_MBIST = 8'h30;
   localparam logic [7:0] ADDRESS_MBIST_FAIL = 8'h34;
   localparam logic [7:0] ADDRESS_MAP_ERRORS = 8'h38;
+  localparam logic [7:0] ADDRESS_REVISION = 8'h3C;
 
   logic        write_toggle_synced;
   logic        read_toggle_synced;
@@ -131,6 +132,9 @@ module tsi_regs (
   logic        map_errors_clk;
   logic [15:0] map_errors;
   logic        map_errors_saturated;
+  logic [7:0]  revision_high;
+  logic [7:0]  revision_low;
+  logic [7:0]  revision;
   logic [31:0] read_word;
   logic        response_clk;
 
@@ -442,6 +446,31 @@ module tsi_regs (
     end
   end
 
+  // REVISION ties
+  // Every bit has a tie-high and a tie-low, and a metal change moves the bit
+  // from one to the other. The cells are kept because synthesis would drop
+  // the one whose output is unused.
+  for (genvar i = 0; i < 8; i++) begin : g_revision
+    (* keep *)
+    sg13g2_tiehi u_high (
+      .L_HI(revision_high[i])
+    );
+
+    (* keep *)
+    sg13g2_tielo u_low (
+      .L_LO(revision_low[i])
+    );
+  end
+
+  assign revision[0] = revision_low[0];
+  assign revision[1] = revision_low[1];
+  assign revision[2] = revision_low[2];
+  assign revision[3] = revision_low[3];
+  assign revision[4] = revision_low[4];
+  assign revision[5] = revision_low[5];
+  assign revision[6] = revision_low[6];
+  assign revision[7] = revision_low[7];
+
   // Read mux
   always_comb begin
     case (read_address)
@@ -458,6 +487,7 @@ module tsi_regs (
       ADDRESS_MAP_RDATA_HI: read_word = map_rdata_hi;
       ADDRESS_MBIST_FAIL: read_word = {22'd0, mbist_fail};
       ADDRESS_MAP_ERRORS: read_word = {16'd0, map_errors};
+      ADDRESS_REVISION: read_word = {24'd0, revision};
       default: read_word = '0;
     endcase
   end

@@ -488,6 +488,179 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 result scan-chains [expr {$chains == 8}] "$chains of 8 chains enter on in_data and leave on out_data"
 
+# Spare clusters
+# The flow places 28 clusters of 21 cells on a grid over the channels
+# between the macro bands and the strips beside the maps. A cluster counts
+# when all its cells are there inside a box of at most 120 um width plus
+# height, its gates are do-not-touch, its flops are not, and every gate input
+# is on one of its own tie cells.
+set spare_contents [lsort {
+  sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1
+  sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_inv_1 sg13g2_inv_4
+  sg13g2_buf_1 sg13g2_buf_4 sg13g2_dlygate4sd3_1 sg13g2_antennanp sg13g2_antennanp
+  sg13g2_tielo sg13g2_tielo sg13g2_tiehi sg13g2_tiehi
+}]
+set spare_target 28
+set spare_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster]} {
+    dict lappend spare_cells $cluster $inst
+  }
+}
+set complete {}
+set incomplete {}
+set spare_count 0
+set spare_flops {}
+foreach cluster [lsort [dict keys $spare_cells]] {
+  set insts [dict get $spare_cells $cluster]
+  incr spare_count [llength $insts]
+  set masters [lsort [lmap inst $insts {[$inst getMaster] getName}]]
+  set ok [expr {$masters eq $spare_contents}]
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend xs [um [$box xMin]] [um [$box xMax]]
+    lappend ys [um [$box yMin]] [um [$box yMax]]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set centre_x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+  if {$width + $height > 120.0} {
+    set ok 0
+  }
+  foreach inst $insts {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_sdfrbpq_1"} {
+      lappend spare_flops $inst
+      if {[$inst isDoNotTouch]} {
+        set ok 0
+      }
+      continue
+    }
+    if {![$inst isDoNotTouch]} {
+      set ok 0
+    }
+    if {[string match sg13g2_tie* $master] || $master eq "sg13g2_antennanp"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] \
+          || ![string match ${cluster}_* [[$driver getInst] getName]]} {
+        set ok 0
+      }
+    }
+  }
+  if {$ok} {
+    lappend complete [list $cluster $centre_x $centre_y]
+  } else {
+    lappend incomplete $cluster
+  }
+}
+result spare-clusters [expr {[llength $complete] == $spare_target && [llength $incomplete] == 0}] \
+  [format "%d of %d clusters complete%s, %d spare cells, %.1f%% of %d standard cells" \
+    [llength $complete] $spare_target [expr {[llength $incomplete] ? " (not: [lrange $incomplete 0 3])" : ""}] \
+    $spare_count [expr {100.0 * $spare_count / max(1, $cells)}] $cells]
+
+# Spread
+# Every cell between the lowest and the highest macro halo, in the channels
+# and in the strips beside the maps, must lie within 220 um (x plus y) of the
+# middle of a complete cluster. The grid gives 216 um at most. Cells in the
+# core margins, which hold only pad registers, are reported but not held to
+# it, and every channel between the bands must hold a cluster.
+set halo_spans {}
+foreach macro $macros {
+  set m [$macro getBBox]
+  lappend halo_spans [list [expr {[um [$m yMin]] - 20.0}] [expr {[um [$m yMax]] + 20.0}]]
+}
+set halo_spans [lsort -real -index 0 $halo_spans]
+set channels {}
+set covered_top [lindex $halo_spans 0 1]
+foreach span [lrange $halo_spans 1 end] {
+  lassign $span bottom top
+  if {$bottom > $covered_top} {
+    lappend channels [list $covered_top $bottom]
+  }
+  set covered_top [expr {max($covered_top, $top)}]
+}
+set bands_bottom [lindex $halo_spans 0 0]
+set bands_top $covered_top
+set channels_without 0
+foreach channel $channels {
+  lassign $channel bottom top
+  set found 0
+  foreach entry $complete {
+    if {[lindex $entry 2] > $bottom && [lindex $entry 2] < $top} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    incr channels_without
+  }
+}
+
+set spread_limit 220.0
+set farthest_in 0.0
+set farthest_any 0.0
+set far_cell ""
+set uncovered 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [$master isFiller] || [string match spare_* [$inst getName]] \
+      || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set nearest 1e9
+  foreach entry $complete {
+    set nearest [expr {min($nearest, abs($x - [lindex $entry 1]) + abs($y - [lindex $entry 2]))}]
+  }
+  if {$nearest > $farthest_any} {
+    set farthest_any $nearest
+    set far_cell [$inst getName]
+  }
+  if {$y > $bands_bottom && $y < $bands_top} {
+    set farthest_in [expr {max($farthest_in, $nearest)}]
+    if {$nearest > $spread_limit} {
+      incr uncovered
+    }
+  }
+}
+result spare-spread [expr {[llength $complete] > 0 && $uncovered == 0 && $channels_without == 0}] \
+  [format "%d channels, %d without a cluster, %d cells beyond %.0f um, farthest %.1f um between the bands, %.1f um in all (%s)" \
+    [llength $channels] $channels_without $uncovered $spread_limit $farthest_in $farthest_any $far_cell]
+
+# Spare flops on the chains
+set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "build/flow/reports/scan_chains.txt"}]
+set on_chain [dict create]
+if {[file exists $chain_file]} {
+  set handle [open $chain_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\d+\s+\d+\s+(\S+)} $line -> name]} {
+      dict set on_chain $name 1
+    }
+  }
+  close $handle
+}
+set off_chain 0
+foreach flop $spare_flops {
+  set scan_in [$flop findITerm SCD]
+  set enable [$flop findITerm SCE]
+  if {![dict exists $on_chain [$flop getName]] || [$scan_in getNet] eq "NULL" || [$enable getNet] eq "NULL"} {
+    incr off_chain
+  }
+}
+result spare-flops-on-chains [expr {[llength $spare_flops] == 2 * $spare_target && $off_chain == 0}] \
+  [format "%d spare flops, %d of them off the chains in %s" [llength $spare_flops] $off_chain $chain_file]
+
 if {$failures > 0} {
   puts "floorplan-check: $failures targets missed"
   exit 1

@@ -132,6 +132,13 @@ says = "targets missed"
 needs = ["build/flow/4_place.odb", "build/flow/2_3_scan.odb"]
 
 [[fault]]
+name = "spare_cluster_removed"
+build = "openroad -no_init -no_splash -exit tests/cases/faults/remove_cluster.tcl"
+command = "openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "targets missed"
+needs = ["build/flow/4_place.odb", "build/flow/2_3_scan.odb", "build/flow/reports/scan_chains.txt"]
+
+[[fault]]
 name = "chain_broken"
 build = "python3 tests/cases/faults/break_chain.py"
 command = "scripts/scan_shift_sim --netlist build/flow/4_2_scan_stitch.v --chains build/flow/reports/scan_chains.txt --work build/scan_fault --threads 4"

@@ -20,8 +20,10 @@ module tsi_tb;
   localparam logic [7:0] MBIST        = 8'h30;
   localparam logic [7:0] MBIST_FAIL   = 8'h34;
   localparam logic [7:0] MAP_ERRORS   = 8'h38;
+  localparam logic [7:0] REVISION     = 8'h3C;
 
   localparam logic [31:0] ID_VALUE = 32'h4E545349;
+  localparam logic [31:0] REVISION_VALUE = 32'h00;
 
   localparam logic [31:0] CTRL_ENABLE     = 32'h1;
   localparam logic [31:0] CTRL_LAYOUT     = 32'h2;
@@ -1002,6 +1004,7 @@ module tsi_tb;
     read_check("MAP_RDATA_HI after reset", MAP_RDATA_HI, 32'h0);
     read_check("MBIST_FAIL after reset", MBIST_FAIL, 32'h0);
     read_check("MAP_ERRORS after reset", MAP_ERRORS, 32'h0);
+    read_check("REVISION", REVISION, REVISION_VALUE);
 
     // Write and read back, unlisted bits and addresses
     spi_write(IRQ_MASK, 32'hFFFFFFFF);
@@ -1017,9 +1020,9 @@ module tsi_tb;
     read_check("ID still reads during a soft reset, and ignores writes", ID, ID_VALUE);
     spi_write(CTRL, 32'h0);
     read_check("STATUS after the soft resets", STATUS, STATUS_RUNNING);
-    spi_write(8'h3C, 32'hFFFFFFFF);
+    spi_write(REVISION, 32'hFFFFFFFF);
     spi_write(8'h40, 32'hFFFFFFFF);
-    read_check("unlisted address 0x3C", 8'h3C, 32'h0);
+    read_check("REVISION ignores writes", REVISION, REVISION_VALUE);
     read_check("unlisted address 0x40", 8'h40, 32'h0);
     read_check("unlisted address 0xFC", 8'hFC, 32'h0);
     read_check("IRQ_MASK unchanged by writes to unlisted addresses", IRQ_MASK, 32'h1FF);

@@ -334,6 +334,24 @@ foreach port [get_ports *] {
 }
 
 # Tie cells
+# Each REVISION bit keeps its own tie-high and tie-low, one of them unused,
+# so that metal alone can move the bit. repair_tie_fanout would replace
+# them by one tie a load and drop the unused one.
+set revision_ties 0
+foreach inst [$block getInsts] {
+  if {[string match {*g_revision*u_high} [$inst getName]] || [string match {*g_revision*u_low} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    incr revision_ties
+  }
+}
+if {$revision_ties != 16} {
+  error "floorplan: $revision_ties REVISION tie cells, 16 expected"
+}
 repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tiehi/L_HI]
 

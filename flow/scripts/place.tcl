@@ -38,6 +38,14 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $::env(FLOW_REPORTS)/4_place_check.rpt
 
+# Spare clusters are fixed where they were legalized, since the
+# legalizations after the clock tree and the repairs spread them otherwise.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 estimate_parasitics -placement
 write_stage_summary 4_place
 write_stage_paths 4_place
