@@ -22,6 +22,7 @@ help:
 
 include flow/flow.mk
 include eco/eco.mk
+include eco/meco/meco.mk
 include scripts/eco_changes.mk
 include scripts/pad_list.mk
 include scripts/power_report.mk

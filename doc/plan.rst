@@ -794,6 +794,56 @@ centre channel is therefore 860 um, CT and CB 100 um, backing macros 20 um
 apart, and global placement runs at a density of 0.65. The margins above
 and below the stack are about 63 um, which holds the core ring.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 the chip carries spare cells, so that a fix found in the
+lab can be made on the metal masks alone. They are placed in 28 clusters
+of 21 cells, 588 cells and 8,535 um2 in all, which is 2% of the 28,935
+standard cells of release 1.2. A cluster holds what a fix of a few gates
+and one or two registers needs, and the cells that closing such a fix
+would otherwise add.
+
+.. list-table:: Cluster contents
+   :header-rows: 1
+
+   * - cells
+     - use
+   * - 2 x sg13g2_sdfrbpq_1
+     - registers, with reset and scan
+   * - sg13g2_nand2_1, nor2_1, and2_1, or2_1, a21oi_1, o21ai_1, xor2_1, mux2_1
+     - logic
+   * - sg13g2_inv_1, inv_4, buf_1, buf_4
+     - polarity, and a driver for a long or full net
+   * - sg13g2_dlygate4sd3_1
+     - hold
+   * - 2 x sg13g2_antennanp
+     - antenna diodes for new wires
+   * - 2 x sg13g2_tiehi, 2 x sg13g2_tielo
+     - ties of the 26 spare inputs, at most 7 loads each
+
+The clusters sit on a grid of four columns, 226.8 um apart, with one row
+in each copy channel, four rows 205.4 um apart in the centre channel, and
+one cluster in each side strip of the two map rows. Every cell between the
+macro bands is then within 216 um (x plus y) of a cluster. The farthest
+cells are the pad registers in the margin below the north pads, up to
+497 um from the nearest cluster. A new net of that length driven by a
+spare buf_4 takes about 0.24 ns at the slow corner, so a fix through two
+or three spare gates and two such nets stays under 2 ns, well inside the
+10 ns core period.
+
+Spare gate inputs are tied and their outputs left open, and the gates are
+dont_touch, so the resizer leaves them alone. The flow places the clusters
+after global placement and before the scan chains are stitched. The spare
+flops are left free of dont_touch, because the clock tree builder stops on
+one. They join the chains like any CCLK register, with D tied low and
+their reset on the core reset after its synchronizer, so full scan holds
+and a flop taken by a fix stays on its chain (design review E3). Each tie
+of a spare input and of a REVISION bit reaches Metal3 on its own branch,
+so a fix cuts a tie and joins its new net there (design review E5). The
+floorplan check counts the clusters, their spread and the spare flops on
+the chains.
+
 
 Power
 -----
@@ -1016,6 +1066,16 @@ The RTL is frozen at commit d559289, which set six egress delay stages
 called for an RTL change. A later change to rtl/ needs a reason from a
 report, a review finding or a failing test, and is recorded in the review
 table. The force-AIS change is applied as a patch to a copy (see ECO).
+
+Release 2.0 changes the frozen chip twice. The register file gains the
+read-only REVISION register at 0x3C, whose eight bits are each driven by a
+tie-high and a tie-low placed side by side and kept through synthesis and
+the flow. The spare clusters are added in the physical flow. Neither
+changes the chip's function: REVISION reads 0x00, and the spare cells are
+connected only to ties, the clock, the core reset and the scan chains.
+Both are needed before any metal-only change can be made, so the frozen
+chip and the force-AIS ECO are built and signed off again on the new
+database.
 
 
 ECO

@@ -279,6 +279,29 @@ foreach lane {0 1 2 3} {
   $buffer setPlacementStatus PLACED
 }
 
+# REVISION bit 1
+# The bit's load moves from its tie-low to the tie-high beside it, so the
+# register reads 0x02 on this level.
+set revision_low [$block findNet {u_core.u_regs.revision\[1\]}]
+set revision_high [$block findNet {u_core.u_regs.revision_high\[1\]}]
+if {$revision_low eq "NULL" || $revision_high eq "NULL"} {
+  error "eco: the nets of REVISION bit 1 are missing"
+}
+set revision_loads {}
+foreach iterm [$revision_low getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend revision_loads $iterm
+  }
+}
+if {[llength $revision_loads] != 1} {
+  error "eco: REVISION bit 1 has [llength $revision_loads] loads, one expected"
+}
+foreach iterm $revision_loads {
+  $iterm disconnect
+  $iterm connect $revision_high
+}
+lappend touched_nets $revision_low $revision_high
+
 connect_supplies
 legalize_changed $block $frozen
 estimate_parasitics -placement

@@ -28,6 +28,9 @@ ALARM_BITS = {
     "COLLISION": 5, "REFUSED": 6, "SWAP_DONE": 7, "MBIST_DONE": 8,
 }
 
+# REVISION of the frozen chip, the force-AIS ECO and the metal-only ECO
+REVISIONS = (0x00, 0x02, 0x01)
+
 MASK32 = 0xFFFFFFFF
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -401,6 +404,10 @@ def write_case(directory, name, seed, layout, first_frame, rows, maps, swap_requ
 
 def write_cases(directory):
     summary = []
+
+    with open(os.path.join(directory, "revision.hex"), "w") as out:
+        out.write(hex_lines(REVISIONS, 8))
+    summary.append("revision: " + ", ".join("0x%02x" % value for value in REVISIONS))
 
     # Workload: AU-3, first C1 in frame 3 so that V1 arrives one frame
     # later, swap requested before the read of row 3

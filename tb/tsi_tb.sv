@@ -23,7 +23,8 @@ module tsi_tb;
   localparam logic [7:0] REVISION     = 8'h3C;
 
   localparam logic [31:0] ID_VALUE = 32'h4E545349;
-  localparam logic [31:0] REVISION_VALUE = 32'h00;
+  // Sources under test: 0 frozen chip, 1 force-AIS ECO, 2 metal-only ECO
+  localparam int LEVEL = 0;
 
   localparam logic [31:0] CTRL_ENABLE     = 32'h1;
   localparam logic [31:0] CTRL_LAYOUT     = 32'h2;
@@ -168,6 +169,7 @@ module tsi_tb;
   logic [63:0] case_map1    [0:1023];
   logic [31:0] case_ingress [0:12095];
   logic [31:0] case_egress  [0:12095];
+  logic [31:0] revision_values [0:2];
   int          case_row_count = 0;
   int          case_fault_count = 0;
 
@@ -1004,7 +1006,8 @@ module tsi_tb;
     read_check("MAP_RDATA_HI after reset", MAP_RDATA_HI, 32'h0);
     read_check("MBIST_FAIL after reset", MBIST_FAIL, 32'h0);
     read_check("MAP_ERRORS after reset", MAP_ERRORS, 32'h0);
-    read_check("REVISION", REVISION, REVISION_VALUE);
+    $readmemh("tests/cases/revision.hex", revision_values);
+    read_check("REVISION", REVISION, revision_values[LEVEL]);
 
     // Write and read back, unlisted bits and addresses
     spi_write(IRQ_MASK, 32'hFFFFFFFF);
@@ -1022,7 +1025,7 @@ module tsi_tb;
     read_check("STATUS after the soft resets", STATUS, STATUS_RUNNING);
     spi_write(REVISION, 32'hFFFFFFFF);
     spi_write(8'h40, 32'hFFFFFFFF);
-    read_check("REVISION ignores writes", REVISION, REVISION_VALUE);
+    read_check("REVISION ignores writes", REVISION, revision_values[LEVEL]);
     read_check("unlisted address 0x40", 8'h40, 32'h0);
     read_check("unlisted address 0xFC", 8'hFC, 32'h0);
     read_check("IRQ_MASK unchanged by writes to unlisted addresses", IRQ_MASK, 32'h1FF);

@@ -1,16 +1,16 @@
 diff -ruN a/tb/tsi_tb.sv b/tb/tsi_tb.sv
 --- a/tb/tsi_tb.sv
 +++ b/tb/tsi_tb.sv
-@@ -23,7 +23,7 @@
-   localparam logic [7:0] REVISION     = 8'h3C;
+@@ -24,7 +24,7 @@
  
    localparam logic [31:0] ID_VALUE = 32'h4E545349;
--  localparam logic [31:0] REVISION_VALUE = 32'h00;
-+  localparam logic [31:0] REVISION_VALUE = 32'h01;
+   // Sources under test: 0 frozen chip, 1 force-AIS ECO, 2 metal-only ECO
+-  localparam int LEVEL = 0;
++  localparam int LEVEL = 2;
  
    localparam logic [31:0] CTRL_ENABLE     = 32'h1;
    localparam logic [31:0] CTRL_LAYOUT     = 32'h2;
-@@ -1464,6 +1464,68 @@
+@@ -1467,6 +1467,68 @@
      compare_case();
    endtask
  
@@ -79,7 +79,7 @@ diff -ruN a/tb/tsi_tb.sv b/tb/tsi_tb.sv
    // Starved locked slot, then a full ingress store, each with its recovery
    task automatic test_stores();
      int cut_row;
-@@ -1690,6 +1752,7 @@
+@@ -1693,6 +1755,7 @@
        "testmode":  watchdog_us = 20.0;
        "release":   watchdog_us = 200.0;
        "testreset": watchdog_us = 200.0;
@@ -87,7 +87,7 @@ diff -ruN a/tb/tsi_tb.sv b/tb/tsi_tb.sv
        default:     watchdog_us = 1.0;
      endcase
      $display("note: test %s", test_name);
-@@ -1705,6 +1768,7 @@
+@@ -1708,6 +1771,7 @@
        "testmode":  test_testmode();
        "release":   test_release();
        "testreset": test_testreset();

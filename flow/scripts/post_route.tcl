@@ -231,6 +231,26 @@ proc apply_electrical_changes {changes} {
     } elseif {$kind eq "clock"} {
       lassign $change kind net_name why
       set net [$block findNet $net_name]
+      # The buffer goes beside the slow sink and takes the loads within
+      # 150 um of it. In the trial of the spare-cell floorplan the tree
+      # builder hung u_copy2.capture_byte[1] and a leaf buffer on a trunk
+      # net 770 um away from them; a buffer at the centre of all the net's
+      # loads stayed near the trunk, the slew at the sink stayed at 0.41 to
+      # 0.49 ns, and each round put one more buf_16 ahead of the same
+      # loads, so that the latest CCLK leaf, and with it the arrival
+      # window, moved about 0.1 ns later every round.
+      regexp {at (\S+),} $why -> slow_pin
+      set slash [string last / $slow_pin]
+      set slow_name [string range $slow_pin 0 [expr {$slash - 1}]]
+      set slow_inst [$block findInst $slow_name]
+      if {$slow_inst eq "NULL"} {
+        set slow_inst [$block findInst [string map {\\ {}} $slow_name]]
+      }
+      if {$slow_inst eq "NULL"} {
+        error "post_route: clock change without its sink: $change"
+      }
+      lassign [[$slow_inst findITerm [string range $slow_pin [expr {$slash + 1}] end]] getAvgXY] found slow_x slow_y
+      set radius [expr {150.0 * $dbu}]
       set pins {}
       set sum_x 0.0
       set sum_y 0.0
@@ -239,6 +259,9 @@ proc apply_electrical_changes {changes} {
           continue
         }
         lassign [$iterm getAvgXY] found x y
+        if {abs($x - $slow_x) + abs($y - $slow_y) > $radius} {
+          continue
+        }
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
         lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
