@@ -18,7 +18,7 @@ help:
 	@echo "make synth floorplan pdn place   flow stages (build/flow)"
 	@echo "make early            signoff --early on the placed database"
 	@echo "make floorplan-check  floorplan and scan targets on the placed database"
-	@echo "make signoff          every level from a clean checkout to GDS, then the full sign-off"
+	@echo "make signoff          every level (frozen, force-AIS, metal-only) from a clean checkout to GDS, then the full sign-off"
 
 include flow/flow.mk
 include eco/eco.mk
@@ -106,6 +106,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory meco-signoff || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory pad-list eco-changes final-picture || status=1; \
 	exit $$status

@@ -296,10 +296,16 @@ foreach iterm [$revision_low getITerms] {
 if {[llength $revision_loads] != 1} {
   error "eco: REVISION bit 1 has [llength $revision_loads] loads, one expected"
 }
+# The floorplan stage keeps the tie nets dont_touch, which also bars odb
+# from moving a pin between them.
+$revision_low setDoNotTouch 0
+$revision_high setDoNotTouch 0
 foreach iterm $revision_loads {
   $iterm disconnect
   $iterm connect $revision_high
 }
+$revision_low setDoNotTouch 1
+$revision_high setDoNotTouch 1
 lappend touched_nets $revision_low $revision_high
 
 connect_supplies

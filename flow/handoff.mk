@@ -1,4 +1,4 @@
-# Hand-off views of the frozen chip and of the ECO, included after eco/eco.mk
+# Hand-off views of the frozen chip and of both ECO levels, included after eco/meco/meco.mk
 
 VIEWS_OUT ?= build/views
 VIEW_CORNERS := slow typ fast
@@ -7,7 +7,7 @@ VIEW_LIBS_typ = $(CELL_TYP_LIB) $(SRAM_TYP_LIBS) $(PAD_TYP_LIBS)
 VIEW_LIBS_fast = $(CELL_FAST_LIB) $(SRAM_FAST_LIBS) $(PAD_FAST_LIBS)
 VIEW_SDCS := $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 
-.PHONY: views views-top views-eco
+.PHONY: views views-top views-eco views-meco
 
 # $(1) level, $(2) its build folder, $(3) corner
 define corner_views
@@ -44,4 +44,7 @@ views-top: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds
 views-eco: $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.gds
 	$(call level_views,neap_tsi_eco,$(ECO_OUT))
 
-views: views-top views-eco
+views-meco: $(MECO_OUT)/6_final.odb $(MECO_OUT)/6_final.gds
+	$(call level_views,neap_tsi_meco,$(MECO_OUT))
+
+views: views-top views-eco views-meco

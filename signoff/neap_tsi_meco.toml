@@ -11,13 +11,15 @@ odb = "build/meco/6_final.odb"
 gds = "build/meco/6_final.gds"
 
 # The metal-only change keeps every cell of the frozen chip where it is,
-# fill too, and may change the wiring of the listed masks only. The two
-# gates that it takes from the spare clusters and the REVISION bit 0 tie
-# pair stay in place and change only their connections.
+# fill cells too, and the layers listed here, which the command holds
+# unchanged, wires, vias and fill. The change itself lands vias on cell
+# pins and routes on Metal2 to Metal4, so Metal1 to Metal4 and Via1 to
+# Via3 are the masks that change.
 [frozen]
 start = "$start_db"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree", "base_layers"]
-layers = ["Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the masks above Metal4, which the read-and-clear change leaves alone"
 
 # No cell added, removed, moved or resized against the frozen chip
 [[goal]]
