@@ -493,7 +493,9 @@ result scan-chains [expr {$chains == 8}] "$chains of 8 chains enter on in_data a
 # between the macro bands and the strips beside the maps. A cluster counts
 # when all its cells are there inside a box of at most 120 um width plus
 # height, its gates are do-not-touch, its flops are not, and every gate input
-# is on one of its own tie cells.
+# is on one of its own tie cells. A spare flop counts at any drive, since
+# the post-route repair resizes one whose chain net is long, as it does any
+# register.
 set spare_contents [lsort {
   sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1
   sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_inv_1 sg13g2_inv_4
@@ -514,7 +516,7 @@ set spare_flops {}
 foreach cluster [lsort [dict keys $spare_cells]] {
   set insts [dict get $spare_cells $cluster]
   incr spare_count [llength $insts]
-  set masters [lsort [lmap inst $insts {[$inst getMaster] getName}]]
+  set masters [lsort [lmap inst $insts {regsub {^sg13g2_sdfrbpq_[0-9]+$} [[$inst getMaster] getName] sg13g2_sdfrbpq_1}]]
   set ok [expr {$masters eq $spare_contents}]
   set xs {}
   set ys {}
@@ -532,7 +534,7 @@ foreach cluster [lsort [dict keys $spare_cells]] {
   }
   foreach inst $insts {
     set master [[$inst getMaster] getName]
-    if {$master eq "sg13g2_sdfrbpq_1"} {
+    if {[string match sg13g2_sdfrbpq_* $master]} {
       lappend spare_flops $inst
       if {[$inst isDoNotTouch]} {
         set ok 0
