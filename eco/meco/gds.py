@@ -86,9 +86,12 @@ def listed_indexes(target):
 
 
 # KLayout's DEF reader names the via cells VIA_*, and def2stream keeps those
-# and *_DEF_FILL. Every other cell below the top came from a library GDS.
+# and *_DEF_FILL, all placed in the top cell. Every other cell came from a
+# library GDS, and the SRAM bit cells hold a VIA_M1_Activ_* cell of their own.
 def is_routing(cell):
-    return cell.name.startswith("VIA_") or cell.name.endswith("_DEF_FILL")
+    named = cell.name.startswith("VIA_") or cell.name.endswith("_DEF_FILL")
+    parents = list(cell.each_parent_cell())
+    return named and len(parents) > 0 and all(cell.layout().cell(parent).is_top() for parent in parents)
 
 
 def is_fill(cell, target):
