@@ -9,7 +9,9 @@ in the same way. Findings F1 to F4 came from the first full sign-off run
 (run record r06) and changed the RTL or the flow before RTL freeze, and F5
 and F6 from the outline work of run record r10. Findings V1 to V7 came
 from a reading of release 1.1 against its run records, constraints, flow
-scripts and worst paths, and a clean rebuild of its commit. The last
+scripts and worst paths, and a clean rebuild of its commit. Findings E1 to
+E5 came from a reading of the plan for the spare cells and the metal-only
+ECO of release 2.0. The last
 column names the testbench run (``+test=NAME``), proof or flow run that
 covers the case.
 
@@ -259,3 +261,53 @@ covers the case.
      - minor
      - Release 1.2 is built from an empty build folder.
      - run r17
+   * - E1
+     - With read-and-clear, the core clears MAP_ERRORS once the read's
+       address byte is taken, so a host that ends the frame before bit 24
+       never sees the count.
+     - serious
+     - The interface states that the clear takes effect once the address
+       byte is taken and that a frame cut after it loses the count.
+     - read_clear at the metal-only level: reads cut at bit 16 and at bit
+       40 leave the count cleared, a read cut at bit 12 keeps it (run
+       r18); the run fails on the frozen RTL
+   * - E2
+     - Read-and-clear patches applied after the force-AIS ones give the
+       metal-only level a netlist with force-AIS logic that its layout
+       lacks, and the force-AIS chip reads the frozen REVISION.
+     - serious
+     - Each ECO level has its own patch list and source copy on the frozen
+       sources (eco/eco.mk, eco/meco/meco.mk). REVISION reads 0x00, 0x02
+       and 0x01, from the model's table.
+     - spi at each level (REVISION against the model's value); equiv at
+       each level (run r18)
+   * - E3
+     - Spares placed after the chains are stitched leave their flops on no
+       chain.
+     - serious
+     - The clusters are placed after global placement and before the
+       stitch, and their flops join the chains with D tied low and reset
+       on the core reset.
+     - floorplan check spare-flops-on-chains (56 of 56); scan shift
+       simulation of the final netlist (run r18)
+   * - E4
+     - A metal-only change cannot add the delay cell, diode or buffer that
+       its hold, antenna or fanout repair would need.
+     - serious
+     - Each cluster holds a delay cell, two antenna diodes and buffers of
+       two drives, and the metal-only script repairs with them.
+     - hold, antenna and fanout at the metal-only level with no cell added
+       (run r18, no repair needed)
+   * - E5
+     - The router ties spare inputs on any layer, often Metal1, and the
+       all-layer ECO recipe moves fill, legalizes and adds diodes, so a fix
+       changes base layers or more masks than it needs.
+     - serious
+     - The metal-only script leaves fill and placement alone, holds the
+       untouched wiring, routes only the changed nets and refills only the
+       changed masks. Ties reaching one chosen layer is open: a first
+       route of the tie nets alone from Metal3 up left 462 of 736 spare
+       tie sinks with Metal3 of their own (all 16 REVISION ties passed)
+       and was not repeatable, so it is not in the flow.
+     - ``[frozen]`` with base_layers and the held masks at the metal-only
+       level; the GDS check of the changed masks (run r18); ties open

@@ -13,6 +13,7 @@ eco`` from ``build/flow/6_final.odb``.
 
 Every figure in this record comes from run r17, the release run of
 release 1.2 (commit 83a1bfc, run record r17), unless it says otherwise.
+The ECO of release 2.0 on the new frozen chip is summed up at the end.
 
 Map word
 --------
@@ -346,3 +347,34 @@ Make targets
        databases as they stand (``ECO_CHANGES_FROZEN`` and
        ``ECO_CHANGES_DB`` name others). It fails if a database is missing
        or if the two share no instance.
+
+Release 2.0
+-----------
+
+On the frozen chip of release 2.0, with its spare clusters, the same
+script makes the same change, and it also moves the load of REVISION bit 1
+from its tie-low to its tie-high, so that the level reads 0x02. Its
+source copy takes only the force-AIS patches, apart from the metal-only
+ones. In run r18 the first extraction found no endpoint under 0.02 ns in
+either mode, so no hold cell was added, and ``make eco-changes`` gave::
+
+   ECO script count: 85 added, 0 removed, 0 moved, 0 resized, of 29209 frozen cells, change 0.291% against 2%
+   sign-off count: 81 added, 0 removed, 0 moved, of 29294 placed cells after the ECO, change 0.277% against 2%
+   left out of the sign-off count: 4 added, 0 removed and 0 moved cells without a signal output
+
+.. list-table:: Sign-off of the ECO level in run r18
+   :header-rows: 1
+
+   * - figure
+     - run r18
+   * - verdict
+     - ``SIGNOFF PASS neap_tsi_eco: 30 passed; not applicable: rebuilt, levels, faults, record`` (a record run)
+   * - setup, func, slow
+     - +0.061 ns (``out_data[2]``), registers +0.443 ns
+   * - hold, func and shift, fast
+     - +0.031 ns
+   * - static IR drop, power
+     - 0.53%, 103.3 mW
+   * - bench and gate-level runs
+     - 17 of 17 with ``force_ais``, 24 of 24
+

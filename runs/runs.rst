@@ -210,3 +210,13 @@ reasons.
      - 0
      - 28,937
      - 644,847
+   * - r18 record run of release 2.0: spare clusters, REVISION, metal-only level; three levels side by side with signoff run --record
+     - 2ed6c50, moved to 33a6b05 during the flow
+     - all three levels SIGNOFF PASS, record written
+     - +0.076 (sign-off, func slow, out_data[2] against OCLK)
+     - 0
+     - +0.031 (sign-off, func and shift fast)
+     - 0
+     - 0
+     - 29,209
+     - 647,068

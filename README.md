@@ -1,14 +1,28 @@
 # Neap-TSI
 
-Neap-TSI is a SONET/SDH time-slot interchange for one direction of an STS-48 (STM-16) line. It takes the 32-bit telecom bus from a low-order pointer aligner, stores the 4,032 VT1.5/TU-12 payload bytes of every row in four copies of a ping-pong row store, and sends them out on a second telecom bus in the order that a connection map gives, with a fixed latency of 1,088 line cycles. The host loads a standby map over SPI and swaps it in at a multiframe boundary without losing or repeating a byte. The chip is one flat design in IHP SG13G2 at 100 MHz with ten SRAM macros and 95 pads.
+Neap-TSI is a SONET/SDH time-slot interchange for one direction of an STS-48 (STM-16) line. It takes the 32-bit telecom bus from a low-order pointer aligner, stores the 4,032 VT1.5/TU-12 payload bytes of every row in four copies of a ping-pong row store, and sends them out on a second telecom bus in the order that a connection map gives, with a fixed latency of 1,088 line cycles. The host loads a standby map over SPI and swaps it in at a multiframe boundary without losing or repeating a byte. The chip is one flat design in IHP SG13G2 at 100 MHz with ten SRAM macros and 95 pads. From release 2.0 it carries 28 clusters of spare cells (magenta in the picture) and a REVISION register, and it is signed off at three levels: the frozen chip (`neap_tsi`), the force-AIS ECO (`neap_tsi_eco`, REVISION 0x02) and a metal-only ECO that makes MAP_ERRORS read-and-clear on spare cells and wires alone (`neap_tsi_meco`, REVISION 0x01).
 
-![routed chip, run r17](runs/layout.png)
+![routed chip with its spare clusters, run r18](runs/layout.png)
+
+## Release 2.0 (not yet released)
+
+Main holds the release 2.0 flow, and it is not yet released. Run record r18 is a record run of its flow inputs: a clean clone beside the locked limits, with an empty build folder, built the frozen chip at 10 threads, and then signed off the three levels side by side, each with `--record` from its own copy of the clone on the same build. It renewed runs/signoff.csv for all three levels. The clone was made at 2ed6c50 and moved to 33a6b05 during the flow's route stage. The two commits differ in the floorplan check and the metal-only GDS script, which no flow stage reads. The figures below come from r18.
+
+All three levels passed in r18, with the lock judged and the record written rather than compared, and every level's own checks passed:
+
+```
+SIGNOFF PASS neap_tsi: 30 passed; not applicable: frozen, rebuilt, levels, record
+SIGNOFF PASS neap_tsi_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+SIGNOFF PASS neap_tsi_meco: 30 passed; not applicable: rebuilt, levels, faults, record
+```
+
+The release run itself is still to be done: a clean checkout of the release commit, `make signoff THREADS=10` with the lock and the record judged, and `signoff run --release` at each level. The open items of release 2.0 are listed under Targets and results.
 
 ## Release 1.2
 
-Release 1.2 is commit 83a1bfc. Run record r17 is its release run: a clean clone of the repository beside the locked limits, with an empty build folder, ran `make signoff THREADS=10` and then `signoff run --release` of both levels on the same build, with the lock and the record judged at every run. The clone was made at 7f216f9 and moved to 83a1bfc during the route stage, before any sign-off check. The two commits differ only in runs/signoff.csv and a run record, which no stage reads. runs/signoff.csv was written by run r16, a record run of the same flow inputs at the same thread count, whose build began at the post-route stage from run r15's databases. The figures below come from r17 unless a row names another run. Later commits add documents only and change no input of the flow.
+Release 1.2 is commit 83a1bfc, and it stays buildable from that commit. Run record r17 is its release run: a clean clone of the repository beside the locked limits, with an empty build folder, ran `make signoff THREADS=10` and then `signoff run --release` of both levels on the same build, with the lock and the record judged at every run. The clone was made at 7f216f9 and moved to 83a1bfc during the route stage, before any sign-off check. The two commits differ only in runs/signoff.csv and a run record, which no stage reads. runs/signoff.csv was written by run r16, a record run of the same flow inputs at the same thread count, whose build began at the post-route stage from run r15's databases. Commits up to abf2686 add documents only and change no input of its flow.
 
-**Both levels are signed off.** `make signoff` gave `SIGNOFF PASS neap_tsi: 31 passed; not applicable: frozen, rebuilt, levels` and `SIGNOFF PASS neap_tsi_eco: 31 passed; not applicable: rebuilt, levels, faults`, and `--release` gave `SIGNOFF PASS neap_tsi: 31 passed; not applicable: frozen, rebuilt, levels` and `SIGNOFF PASS neap_tsi_eco: 31 passed; not applicable: rebuilt, levels, faults`. signoff/pending is empty. The smallest margin of the frozen chip is now func and shift hold at fast, +0.049 ns, and the ECO changes 0.300% of the cells against 2%.
+**Both levels of release 1.2 are signed off.** `make signoff` gave `SIGNOFF PASS neap_tsi: 31 passed; not applicable: frozen, rebuilt, levels` and `SIGNOFF PASS neap_tsi_eco: 31 passed; not applicable: rebuilt, levels, faults`, and `--release` gave `SIGNOFF PASS neap_tsi: 31 passed; not applicable: frozen, rebuilt, levels` and `SIGNOFF PASS neap_tsi_eco: 31 passed; not applicable: rebuilt, levels, faults`. signoff/pending is empty. The smallest margin of the frozen chip is now func and shift hold at fast, +0.049 ns, and the ECO changes 0.300% of the cells against 2%.
 
 ### Earlier releases
 
@@ -16,34 +30,41 @@ Release 1.1 (commit f2731d9, run r15) does not pass from its own checkout. A cle
 
 ## Targets and results
 
-| target | limit | measured (run r17) |
+| target | limit | measured (run r18) |
 |---|---|---|
 | payload words per row, sustained workload | 1,008 | 1,008 |
 | row latency | at most 1,104 line cycles | 1,088 |
 | latency spread over rows and a swap | 0 | 0 |
-| bench on the synthesized and final netlists | every run | 22 of 22 |
+| bench on the synthesized and final netlists | every run | 22 of 22 (frozen), 24 of 24 (force-AIS), 24 of 24 (metal-only) |
 | line and branch coverage | 90% | 99.5% of lines, 98.7% of branches |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 |
-| setup, func, every corner, extracted | 0 ns | +0.081 ns (slow, `out_data[2]` against OCLK); registers +0.366 ns |
-| hold, func and shift, every corner | 0 ns | func +0.049 ns, shift +0.049 ns (fast); the retire toggle hop +0.249 ns (r16, OpenSTA without OCV) |
-| setup, shift, every corner | 0 ns | 0.000 ns where the chains' head latches borrow (at most 11.08 of 20.66 ns at slow); `spi_miso` +0.491 ns |
-| egress window at the pins | 1.05 to 6.474 ns | 3.851 to 6.380 (slow), 1.400 to 2.735 (fast) |
+| setup, func, every corner, extracted | 0 ns | +0.076 ns (slow, `out_data[2]` against OCLK); registers +0.454 ns |
+| hold, func and shift, every corner | 0 ns | func +0.031 ns, shift +0.031 ns (fast, `u_read_sched.map_addr[7]` into map 1's `A_ADDR[7]`) |
+| setup, shift, every corner | 0 ns | 0.000 ns where the chains' head latches borrow; `spi_miso` +0.561 ns |
+| egress window at the pins | 1.05 to 6.474 ns | 3.931 to 6.391 (slow), 1.446 to 2.756 (fast) |
 | slew at macro inputs | 0.595 ns at slow | passed, 0 pins over at every corner |
-| capacitance, fanout, antennas, clock slew | kit and SDC limits | passed (clock slew 95.3 ps at typ, limit 150) |
-| CCLK register skew (specification) | 0.65 ns slow, 0.40 ns fast | 0.564 ns, 0.349 ns; macros 0.125 ns (0.40) |
-| static IR drop per rail | 3% | 0.52% |
+| capacitance, fanout, antennas, clock slew | kit and SDC limits | passed (clock slew 87.1 ps at typ, limit 150) |
+| CCLK register skew (specification) | 0.65 ns slow, 0.40 ns fast | 0.558 ns, 0.348 ns; macros 0.227 ns, 0.080 ns |
+| static IR drop per rail | 3% | 0.53% |
 | DRC with seal ring and fill | no marker | 0 |
 | LVS | clean | passed |
-| starting utilization | 52% | 51.9% |
+| starting utilization | 52% | 52.0% |
 | die area (outline goal) | at most 6,270,000 um2 | 6,264,160 um2 (1,598 x 3,920 um) |
 | core aspect ratio | near 3:1 | 3.55 (the floorplan check allows up to 4:1) |
-| power, sustained workload | specification: about 107 mW | 102.7 mW (63.3 mW in the output pads) |
-| ECO instance change | at most 2% | 0.300% (87 cells added as sign-off counts them, 90 by the ECO script; none moved or removed) |
+| power, sustained workload | specification: about 107 mW | 103.1 mW (63.3 mW in the output pads) |
+| spare cells | about 2% of the standard cells, every cell between the bands near a cluster | 588 cells in 28 clusters, 2.0% of 29,209; 216.8 um at most between the bands; 56 of 56 spare flops on the chains |
+| REVISION | 0x00, 0x02, 0x01 at the three levels | read by the bench at each level |
+| force-AIS ECO instance change | at most 2% | 0.277% (81 cells as sign-off counts them, 85 by the ECO script, 4 of them diodes; none moved or removed) |
+| metal-only ECO | no cell added, removed, moved or resized | 0 of each; 2 spare gates used; masks changed Metal1 (via landings only) to Metal4 and Via1 to Via3 |
 
-Closed: the specification, model, RTL, testbench, proofs, constraints, the 52% outline, the test clock taps at the `cclk` pad, the flow to a routed, filled GDS with seal ring, DRC, LVS, timing of both modes at every corner with shift hold repaired in the post-route rounds, macro input slews, the CCLK skew target, the ECO with hold repaired on extracted wires only and its own checks in `make signoff`, the hand-off views of both levels, the pad list with board timing, the ECO record, the power breakdown, and CI (`make ci`).
+The force-AIS ECO level of r18 has setup +0.061 ns and hold +0.031 ns, and the metal-only level has the frozen chip's figures (setup +0.076 ns, hold +0.031 ns) with 11 nets routed again and its `[frozen]` items passed with no change to the outline, pins, placement, clock tree, base layers or the held masks.
+
+Closed: the specification, model, RTL, testbench, proofs, constraints, the 52% outline, the test clock taps at the `cclk` pad, the flow to a routed, filled GDS with seal ring, DRC, LVS, timing of both modes at every corner with shift hold repaired in the post-route rounds, macro input slews, the CCLK skew target, the spare clusters with their floorplan targets and fault, the REVISION register at every level, the force-AIS ECO on the new database with hold repaired on extracted wires only, the metal-only ECO with its own source copy, spare gates, held wiring, GDS of the changed masks and layer check, the own checks of all three levels in `make signoff`, the hand-off views, the pad list with board timing, the ECO records, the power breakdown, and CI (`make ci`).
 
 Open:
 
+- The release run of release 2.0 (see above).
+- Spare ties on one chosen layer (design review E5). A first attempt routed the tie nets alone from Metal3 up ahead of the full route: 462 of the 736 spare tie sinks kept Metal3 of their own, all 16 REVISION ties did, and the count changed from run to run, so it is not in the flow. The metal-only change would not have used it yet, since every new connection also lands a Via1 on a spare output or on a rerouted net's pins, so that level changes Metal1 to Metal4 whatever layer the ties reach.
 - Mutant 16 survives. It inverts the test enable of copy 1's capture clock gate, so the capture registers also load in cycles whose value is never used. No output of the chip changes, and the testbench may not look inside the design, so no test can catch it: formal/mutant16.sby (abc pdr, run by `make prove`) proves the self-test results and merged words of the real copy, write distributor, read scheduler and lane merge equal at every step, assuming self-test and traffic at least 16 cycles apart, as the register file's one change per SPI frame ensures. Its `every_cycle` task, which must fail, shows that the lane byte itself differs in the unused cycles. The scan shift simulation fails on a netlist with that pin inverted. The loss is power only, which no check bounds.
 
 Exempted or unchecked:
@@ -52,6 +73,7 @@ Exempted or unchecked:
 - The hand-off SPEF is one extraction model for every corner, and the Liberty views were not read into another tool (doc/integration.rst lists what was not checked on each view).
 - formal/mutant18.sby holds `test_mode` constant in each task, so entry into and exit from test mode are not covered there; the bench's `testreset` run catches mutant 18 through a stopped-clock test-mode reset followed by seven reframes.
 - The release run of the frozen level leaves out the kit's extra DRC rules, as the command does for a design of over 10,000 cells; `make signoff` ran them and they passed.
+- `[frozen] layers` of signoff/neap_tsi_meco.toml lists the masks that the command holds unchanged (Via4, Metal5 and the top metals), not the masks that may change; the masks that the change touches are named in doc/meco.rst and checked on the GDS by eco/meco/check.py.
 
 ## Layout of the repository
 
@@ -64,7 +86,7 @@ Exempted or unchecked:
 | constraints/ | SDC by mode: `neap_tsi_func.sdc`, `neap_tsi_shift.sdc` |
 | flow/ | ORFS synthesis configuration and the project's OpenROAD stages |
 | scripts/ | the project's own checks: floorplan and scan targets, scan shift simulation, four-state reset check, clock and egress window tables |
-| eco/ | the force-AIS ECO: RTL and bench patches, the ECO script and its make rules |
+| eco/ | the force-AIS ECO: RTL and bench patches, the ECO script and its make rules; eco/meco/ the metal-only ECO (read-and-clear): its patches, script, GDS merge and check, and make rules |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table and run records |
@@ -77,14 +99,15 @@ The project needs the `signoff` command of this machine, which is the project's 
 
 The test command that CI runs is `make ci`: the lock, design and bench checks of `signoff`, coverage and mutants, the reference model's case files, the proofs, the four-state reset check, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan shift simulation.
 
-`make signoff` rebuilds the chip from a clean checkout to a GDS with seal ring and fill, runs `signoff run signoff/neap_tsi.toml` (both modes, every corner), then the project's own checks on the final database, then the ECO, `signoff run signoff/neap_tsi_eco.toml` and the own checks on the ECO's outputs (`make eco-own-checks`: the scan shift simulation, the four-state reset check on the patched RTL and the egress window), and last the hand-off views of both levels (`make views`, build/views/), the pad list (`make pad-list`), the ECO change table (`make eco-changes`) and the picture of the routed chip (`make final-picture`). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make congestion-map` draws the routing demand of the global route, and `make power-report` the power by group on the workload (about ten minutes, outside `make signoff`). The own checks are:
+`make signoff` rebuilds the chip from a clean checkout to a GDS with seal ring and fill, runs `signoff run signoff/neap_tsi.toml` (both modes, every corner), then the project's own checks on the final database, then the ECO, `signoff run signoff/neap_tsi_eco.toml` and the own checks on the ECO's outputs (`make eco-own-checks`: the scan shift simulation, the four-state reset check on the patched RTL and the egress window), then the metal-only ECO, its GDS, `signoff run signoff/neap_tsi_meco.toml` and the same own checks on its outputs (`make meco-own-checks`), and last the hand-off views of the three levels (`make views`, build/views/), the pad list (`make pad-list`), the ECO change table (`make eco-changes`) and the picture of the routed chip (`make final-picture`). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make congestion-map` draws the routing demand of the global route, and `make power-report` the power by group on the workload (about ten minutes, outside `make signoff`). The own checks are:
 
 | script | what it holds |
 |---|---|
 | scripts/scan_shift_sim | a pattern shifted through all eight chains of the final netlist |
 | scripts/xcheck | four-state Icarus simulation: no control output unknown after reset |
-| scripts/check_floorplan.tcl | starting utilization, core aspect ratio, keep-outs, pin sides, macro bands and orientation, routing layers, scan flops, clock-gate test enables, chain ends |
+| scripts/check_floorplan.tcl | starting utilization, core aspect ratio, keep-outs, pin sides, macro bands and orientation, routing layers, scan flops, clock-gate test enables, chain ends, spare clusters, their spread and the spare flops on the chains |
+| eco/meco/check.py | the metal-only level's GDS against the frozen GDS on every mask that the change may not touch, and against its own stream on the masks that it may |
 | scripts/clock_report.tcl | clock insertion delay and skew per clock and corner, macros apart |
 | scripts/egress_window.tcl | the egress window at the pins at each corner, one corner a session, against 1.05 to 6.474 ns |
 
-The chip is one flat block, so flat timing across a hierarchy does not apply. The scan shift simulation, the floorplan check and the egress window check each fail on a damaged copy, as the `[[fault]]` entries of signoff/neap_tsi.toml show at every full run. The four-state check failed on a copy with the egress SPE register's reset removed when it was written. The clock report has no bound of its own and prints its table. Build results go to `build/`, which may be a link to a folder outside the checkout.
+The chip is one flat block, so flat timing across a hierarchy does not apply. The scan shift simulation, the floorplan check and the egress window check each fail on a damaged copy, as the `[[fault]]` entries of signoff/neap_tsi.toml show at every full run. The GDS check of the metal-only level failed on a copy of the frozen stream with one extra Metal1 shape when it was written. The four-state check failed on a copy with the egress SPE register's reset removed when it was written. The clock report has no bound of its own and prints its table. Build results go to `build/`, which may be a link to a folder outside the checkout.
