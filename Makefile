@@ -102,11 +102,17 @@ own-checks:
 	CHECK_DB=$(REPORT_DB) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 	$(MAKE) --no-print-directory clock-report egress-window REPORT_DB=$(REPORT_DB)
 
+# Once the frozen chip is built, the three levels are signed off side by
+# side (make -o keeps the frozen database and GDS as they are), except in a
+# record run, whose three runs would write one runs/signoff.csv.
+SIGNOFF_LEVEL_JOBS = $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,3)
+FROZEN_OLD = -o $(FLOW_OUT)/6_final.odb -o $(FLOW_OUT)/6_final.gds
+
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory meco-signoff || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds || status=1; \
+	test $$status -eq 0 && { $(MAKE) --no-print-directory -k -j $(SIGNOFF_LEVEL_JOBS) --output-sync=target \
+	  $(FROZEN_OLD) signoff-top eco-signoff meco-signoff || status=1; }; \
+	$(MAKE) --no-print-directory $(FROZEN_OLD) views || status=1; \
 	$(MAKE) --no-print-directory pad-list eco-changes final-picture || status=1; \
 	exit $$status

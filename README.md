@@ -99,7 +99,7 @@ The project needs the `signoff` command of this machine, which is the project's 
 
 The test command that CI runs is `make ci`: the lock, design and bench checks of `signoff`, coverage and mutants, the reference model's case files, the proofs, the four-state reset check, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan shift simulation.
 
-`make signoff` rebuilds the chip from a clean checkout to a GDS with seal ring and fill, runs `signoff run signoff/neap_tsi.toml` (both modes, every corner), then the project's own checks on the final database, then the ECO, `signoff run signoff/neap_tsi_eco.toml` and the own checks on the ECO's outputs (`make eco-own-checks`: the scan shift simulation, the four-state reset check on the patched RTL and the egress window), then the metal-only ECO, its GDS, `signoff run signoff/neap_tsi_meco.toml` and the same own checks on its outputs (`make meco-own-checks`), and last the hand-off views of the three levels (`make views`, build/views/), the pad list (`make pad-list`), the ECO change table (`make eco-changes`) and the picture of the routed chip (`make final-picture`). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make congestion-map` draws the routing demand of the global route, and `make power-report` the power by group on the workload (about ten minutes, outside `make signoff`). The own checks are:
+`make signoff` rebuilds the chip from a clean checkout to a GDS with seal ring and fill, runs `signoff run signoff/neap_tsi.toml` (both modes, every corner), then the project's own checks on the final database, then the ECO, `signoff run signoff/neap_tsi_eco.toml` and the own checks on the ECO's outputs (`make eco-own-checks`: the scan shift simulation, the four-state reset check on the patched RTL and the egress window), then the metal-only ECO, its GDS, `signoff run signoff/neap_tsi_meco.toml` and the same own checks on its outputs (`make meco-own-checks`). Once the frozen chip is built, the three levels run side by side (`make -j 3`), one after another in a record run. Last come the hand-off views of the three levels (`make views`, build/views/), the pad list (`make pad-list`), the ECO change table (`make eco-changes`) and the picture of the routed chip (`make final-picture`). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make congestion-map` draws the routing demand of the global route, and `make power-report` the power by group on the workload (about ten minutes, outside `make signoff`). The own checks are:
 
 | script | what it holds |
 |---|---|
