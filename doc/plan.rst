@@ -825,12 +825,12 @@ would otherwise add.
 The clusters sit on a grid of four columns, 226.8 um apart, with one row
 in each copy channel, four rows 205.4 um apart in the centre channel, and
 one cluster in each side strip of the two map rows. Every cell between the
-macro bands is then within 216 um (x plus y) of a cluster. The farthest
-cells are the pad registers in the margin below the north pads, up to
-497 um from the nearest cluster. A new net of that length driven by a
-spare buf_4 takes about 0.24 ns at the slow corner, so a fix through two
-or three spare gates and two such nets stays under 2 ns, well inside the
-10 ns core period.
+macro bands is then within 217 um (x plus y) of a cluster (216.8 um on the
+final chip of run r18). The farthest cells lie in the margins beside the
+pads, up to 526 um from the nearest cluster in run r18. A new net of
+530 um driven by a spare buf_4 takes about 0.24 ns at the slow corner on
+placement estimates, so a fix through two or three spare gates and two
+such nets stays under 2 ns, well inside the 10 ns core period.
 
 Spare gate inputs are tied and their outputs left open, and the gates are
 dont_touch, so the resizer leaves them alone. The flow places the clusters
@@ -838,11 +838,19 @@ after global placement and before the scan chains are stitched. The spare
 flops are left free of dont_touch, because the clock tree builder stops on
 one. They join the chains like any CCLK register, with D tied low and
 their reset on the core reset after its synchronizer, so full scan holds
-and a flop taken by a fix stays on its chain (design review E3). Each tie
-of a spare input and of a REVISION bit reaches Metal3 on its own branch,
-so a fix cuts a tie and joins its new net there (design review E5). The
+and a flop taken by a fix stays on its chain (design review E3). The
 floorplan check counts the clusters, their spread and the spare flops on
 the chains.
+
+The ties are routed with the other nets, on whatever layer the router
+takes, so a fix cuts a tie's branch where it lies, often on Metal1 or
+Metal2. Design review E5 asks for every tie to reach one chosen layer. A
+trial that routed the tie nets alone from Metal3 up, ahead of the full
+route, gave 462 of the 736 spare tie sinks a Metal3 branch of their own
+and all 16 REVISION ties, and its count changed from run to run, so the
+flow does not use it. A fix still lands new vias on the spare outputs,
+which have no wiring, so Metal1 to Metal3 change in any case (see the
+metal-only ECO record).
 
 
 Power
