@@ -110,7 +110,9 @@ meco-bench: $(MECO_SRC)/design.json
 
 # Sign-off of the level, then the project's own checks: scan shift on the
 # unchanged chains, four-state reset on the patched RTL, the egress window
-meco-signoff: $(MECO_OUT)/6_final.odb $(MECO_OUT)/6_final.gds
+# The change itself reads neither the patched copy nor its synthesis, but
+# the sign-off reads both.
+meco-signoff: $(MECO_OUT)/6_final.odb $(MECO_OUT)/6_final.gds $(MECO_OUT)/1_synth.v
 	@status=0; \
 	signoff run $(MECO_CONFIG) -j $(MECO_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/neap_tsi_meco || status=1; \
 	$(MAKE) --no-print-directory meco-own-checks || status=1; \
