@@ -109,7 +109,7 @@ meco-bench: $(MECO_SRC)/design.json
 	signoff run $(MECO_CONFIG) --only lock,design,bench --out build/signoff/meco-bench
 
 # Sign-off of the level, then the project's own checks: scan shift on the
-# unchanged chains, four-state reset on the patched RTL, the egress window
+# unchanged chains, four-state reset on the patched RTL, the egress window.
 # The change itself reads neither the patched copy nor its synthesis, but
 # the sign-off reads both.
 meco-signoff: $(MECO_OUT)/6_final.odb $(MECO_OUT)/6_final.gds $(MECO_OUT)/1_synth.v
