@@ -220,3 +220,13 @@ reasons.
      - 0
      - 29,209
      - 647,068
+   * - r19 release run of 4a859a6: clean clone, empty build, make signoff with the three levels side by side, then signoff run --release
+     - 4a859a6
+     - frozen and force-AIS SIGNOFF PASS with lock and record judged; metal-only failed (no patched source copy, fixed in 398be4d)
+     - +0.076 (sign-off, func slow, out_data[2] against OCLK)
+     - 0
+     - +0.031 (sign-off, func and shift fast)
+     - 0
+     - 0
+     - 29,209
+     - 647,068
