@@ -42,4 +42,34 @@ ahead of the sign-off. Commit 398be4d adds both as prerequisites of
 Since 4a859a6 fails at the metal-only level from its own checkout, it is
 not the release commit, and release 2.0 is not yet released.
 
-The metal-only level is being signed off again on the same build at commit 37c7f51.
+Release runs and the metal-only level at 37c7f51
+------------------------------------------------
+
+::
+
+   signoff run --release, frozen level:   SIGNOFF PASS neap_tsi: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff run --release, ECO level:      SIGNOFF PASS neap_tsi_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The lock and the record passed in both. At 17:10, while those two ran, the
+clone was moved to 37c7f51, which adds the prerequisite above and changes
+the specification's text on the spare ties; neither file is read by the
+flow's stages or by the checks of those two levels after their design
+check, which had passed at the start. On the same build at 37c7f51,
+``make meco-signoff THREADS=10`` (with ``make -o`` on the frozen and
+metal-only databases and GDS, which r19 had made) then made the patched
+copy and its synthesis and gave::
+
+   SIGNOFF PASS neap_tsi_meco: 31 passed; not applicable: rebuilt, levels, faults
+
+with the lock (2 of 2), the record (19 of 19), the frozen items (13 of 13)
+and equiv (6 of 6) passed, and the level's own checks passed (scan shift
+on 8 chains, four-state reset, egress window at both corners).
+``signoff run --release`` of the metal-only level on the same build then gave
+``SIGNOFF PASS neap_tsi_meco: 31 passed; not applicable: rebuilt, levels,
+faults``. The hand-off views of all three levels were made by r19's ``make
+signoff`` (build/views).
+
+This shows every level of 37c7f51 passing on the build of a clean
+checkout, but not a ``make signoff`` of 37c7f51 from its own checkout, so
+37c7f51 is not yet the release commit either. The next release run starts
+from a clean checkout of the current commit.

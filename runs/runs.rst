@@ -220,9 +220,9 @@ reasons.
      - 0
      - 29,209
      - 647,068
-   * - r19 release run of 4a859a6: clean clone, empty build, make signoff with the three levels side by side, then signoff run --release
+   * - r19 release run of 4a859a6: clean clone, empty build, make signoff with the three levels side by side, then signoff run --release; metal-only level again at 37c7f51 on the same build
      - 4a859a6
-     - frozen and force-AIS SIGNOFF PASS with lock and record judged; metal-only failed (no patched source copy, fixed in 398be4d)
+     - frozen and force-AIS SIGNOFF PASS with lock and record judged, also with --release; metal-only failed (no patched source copy, fixed in 398be4d), then SIGNOFF PASS and --release PASS at 37c7f51
      - +0.076 (sign-off, func slow, out_data[2] against OCLK)
      - 0
      - +0.031 (sign-off, func and shift fast)

@@ -16,7 +16,7 @@ SIGNOFF PASS neap_tsi_eco: 30 passed; not applicable: rebuilt, levels, faults, r
 SIGNOFF PASS neap_tsi_meco: 30 passed; not applicable: rebuilt, levels, faults, record
 ```
 
-Run record r19 is the first release run, of commit 4a859a6 from a clean clone with an empty build folder. `make signoff` gave `SIGNOFF PASS neap_tsi: 31 passed; not applicable: frozen, rebuilt, levels` and `SIGNOFF PASS neap_tsi_eco: 31 passed; not applicable: rebuilt, levels, faults`, with the lock and the record judged, and every figure equal to r18's. The metal-only level failed before any check ran, because its sign-off rule did not make the patched source copy and its synthesis; commit 398be4d adds them as prerequisites. 4a859a6 is therefore not a release, and release 2.0 still needs a release run of a commit that passes from its own checkout. The metal-only level is being signed off again on the r19 build at 37c7f51.
+Run record r19 is the first release run, of commit 4a859a6 from a clean clone with an empty build folder. `make signoff` gave `SIGNOFF PASS neap_tsi: 31 passed; not applicable: frozen, rebuilt, levels` and `SIGNOFF PASS neap_tsi_eco: 31 passed; not applicable: rebuilt, levels, faults`, with the lock and the record judged, and every figure equal to r18's. The metal-only level failed before any check ran, because its sign-off rule did not make the patched source copy and its synthesis; commit 398be4d adds them as prerequisites. 4a859a6 is therefore not a release, and release 2.0 still needs a release run of a commit that passes from its own checkout. The `--release` runs of the frozen and ECO levels passed on the same build (`SIGNOFF PASS`, 31 passed each). On that build at 37c7f51, `make meco-signoff` gave `SIGNOFF PASS neap_tsi_meco: 31 passed; not applicable: rebuilt, levels, faults` with the lock and the record judged. Its `--release` run gave the same line. Every level therefore passes on the build of a clean checkout, but no `make signoff` of the fixed commit from its own checkout has run yet.
 
 ## Release 1.2
 
