@@ -230,3 +230,13 @@ reasons.
      - 0
      - 29,209
      - 647,068
+   * - r20 release run of release 2.0: clean clone, empty build, make signoff with the three levels side by side, then signoff run --release at each
+     - 4897e75 (release 2.0)
+     - all three levels SIGNOFF PASS with lock and record judged, and --release PASS at each
+     - +0.076 (sign-off, func slow, out_data[2] against OCLK)
+     - 0
+     - +0.031 (sign-off, func and shift fast)
+     - 0
+     - 0
+     - 29,209
+     - 647,068

@@ -4,19 +4,19 @@ Neap-TSI is a SONET/SDH time-slot interchange for one direction of an STS-48 (ST
 
 ![routed chip with its spare clusters, run r18](runs/layout.png)
 
-## Release 2.0 (not yet released)
+## Release 2.0
 
-Main holds the release 2.0 flow, and it is not yet released. Run record r18 is a record run of its flow inputs: a clean clone beside the locked limits, with an empty build folder, built the frozen chip at 10 threads, and then signed off the three levels side by side, each with `--record` from its own copy of the clone on the same build. It renewed runs/signoff.csv for all three levels. The clone was made at 2ed6c50 and moved to 33a6b05 during the flow's route stage. The two commits differ in the floorplan check and the metal-only GDS script, which no flow stage reads. The figures below come from r18.
-
-All three levels passed in r18, with the lock judged and the record written rather than compared, and every level's own checks passed:
+Release 2.0 is commit 4897e75. **All three levels of release 2.0 are signed off.** Run record r20 is its release run: a clean clone of the repository at 4897e75 beside the locked limits, with an empty build folder, ran `make signoff THREADS=10`, which built the frozen chip, signed off the three levels side by side with the lock and the record judged, ran each level's own checks and made the hand-off views of all three levels; then `signoff run --release` ran at each level on the same build. The clone stayed at 4897e75 throughout, with `git status` empty at each verdict. Both runs gave, at each level:
 
 ```
-SIGNOFF PASS neap_tsi: 30 passed; not applicable: frozen, rebuilt, levels, record
-SIGNOFF PASS neap_tsi_eco: 30 passed; not applicable: rebuilt, levels, faults, record
-SIGNOFF PASS neap_tsi_meco: 30 passed; not applicable: rebuilt, levels, faults, record
+SIGNOFF PASS neap_tsi: 31 passed; not applicable: frozen, rebuilt, levels
+SIGNOFF PASS neap_tsi_eco: 31 passed; not applicable: rebuilt, levels, faults
+SIGNOFF PASS neap_tsi_meco: 31 passed; not applicable: rebuilt, levels, faults
 ```
 
-Run record r19 is the first release run, of commit 4a859a6 from a clean clone with an empty build folder. `make signoff` gave `SIGNOFF PASS neap_tsi: 31 passed; not applicable: frozen, rebuilt, levels` and `SIGNOFF PASS neap_tsi_eco: 31 passed; not applicable: rebuilt, levels, faults`, with the lock and the record judged, and every figure equal to r18's. The metal-only level failed before any check ran, because its sign-off rule did not make the patched source copy and its synthesis; commit 398be4d adds them as prerequisites. 4a859a6 is therefore not a release, and release 2.0 still needs a release run of a commit that passes from its own checkout. The `--release` runs of the frozen and ECO levels passed on the same build (`SIGNOFF PASS`, 31 passed each). On that build at 37c7f51, `make meco-signoff` gave `SIGNOFF PASS neap_tsi_meco: 31 passed; not applicable: rebuilt, levels, faults` with the lock and the record judged. Its `--release` run gave the same line. Every level therefore passes on the build of a clean checkout, but no `make signoff` of the fixed commit from its own checkout has run yet.
+signoff/pending is empty. Every figure of r20 equals that of run r18, the record run of the same flow inputs at the same thread count, which wrote runs/signoff.csv; r20's final DEF is byte for byte that of run r19. The figures below come from r18 and hold for r20. Commits after 4897e75 add run records and documents, and change no input of the flow or of a check.
+
+Run r18 was a clean clone beside the locked limits, with an empty build folder, that built the frozen chip at 10 threads and signed off the three levels side by side, each with `--record` from its own copy of the clone. The clone was made at 2ed6c50 and moved to 33a6b05 during the route stage; the two differ in the floorplan check and the metal-only GDS script, which no flow stage reads. Run r19, a release run of 4a859a6, failed at the metal-only level before any check ran, because that level's sign-off rule did not make the patched source copy and its synthesis (fixed in 398be4d), so 4a859a6 is not a release.
 
 ## Release 1.2
 
@@ -30,7 +30,7 @@ Release 1.1 (commit f2731d9, run r15) does not pass from its own checkout. A cle
 
 ## Targets and results
 
-| target | limit | measured (run r18) |
+| target | limit | measured (run r18, equal in release run r20) |
 |---|---|---|
 | payload words per row, sustained workload | 1,008 | 1,008 |
 | row latency | at most 1,104 line cycles | 1,088 |
@@ -63,7 +63,6 @@ Closed: the specification, model, RTL, testbench, proofs, constraints, the 52% o
 
 Open:
 
-- The release run of release 2.0 (see above).
 - Spare ties on one chosen layer (design review E5). A first attempt routed the tie nets alone from Metal3 up ahead of the full route: 462 of the 736 spare tie sinks kept Metal3 of their own, all 16 REVISION ties did, and the count changed from run to run, so it is not in the flow. The metal-only change would not have used it yet, since every new connection also lands a Via1 on a spare output or on a rerouted net's pins, so that level changes Metal1 to Metal4 whatever layer the ties reach.
 - Mutant 16 survives. It inverts the test enable of copy 1's capture clock gate, so the capture registers also load in cycles whose value is never used. No output of the chip changes, and the testbench may not look inside the design, so no test can catch it: formal/mutant16.sby (abc pdr, run by `make prove`) proves the self-test results and merged words of the real copy, write distributor, read scheduler and lane merge equal at every step, assuming self-test and traffic at least 16 cycles apart, as the register file's one change per SPI frame ensures. Its `every_cycle` task, which must fail, shows that the lane byte itself differs in the unused cycles. The scan shift simulation fails on a netlist with that pin inverted. The loss is power only, which no check bounds.
 
