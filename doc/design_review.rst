@@ -305,9 +305,14 @@ covers the case.
      - serious
      - The metal-only script leaves fill and placement alone, holds the
        untouched wiring, routes only the changed nets and refills only the
-       changed masks. Ties reaching one chosen layer is open: a first
-       route of the tie nets alone from Metal3 up left 462 of 736 spare
-       tie sinks with Metal3 of their own (all 16 REVISION ties passed)
-       and was not repeatable, so it is not in the flow.
+       changed masks. Ties reaching one chosen layer is open after three
+       attempts (run record r21): a first route of the tie nets alone from
+       Metal3 up (462 of 736 spare tie sinks cut on Metal3, not
+       repeatable), Via2 keep-outs over the tied pins in the full route
+       (620 of 736 cut on a Metal2 segment of their own, against 499 in
+       the flow), and those with Metal2 keep-outs along each pin's track
+       (677 of 736, 0 router markers). The rest take a wrong-way Metal2
+       jog into the pad, and both ways of blocking it tried left router
+       markers. None is in the flow.
      - ``[frozen]`` with base_layers and the held masks at the metal-only
        level; the GDS check of the changed masks (run r18); ties open

@@ -843,14 +843,19 @@ floorplan check counts the clusters, their spread and the spare flops on
 the chains.
 
 The ties are routed with the other nets, on whatever layer the router
-takes, so a fix cuts a tie's branch where it lies, often on Metal1 or
-Metal2. Design review E5 asks for every tie to reach one chosen layer. A
-trial that routed the tie nets alone from Metal3 up, ahead of the full
-route, gave 462 of the 736 spare tie sinks a Metal3 branch of their own
-and all 16 REVISION ties, and its count changed from run to run, so the
-flow does not use it. A fix still lands new vias on the spare outputs,
-which have no wiring, so Metal1 to Metal3 change in any case (see the
-metal-only ECO record).
+takes, so a fix cuts a tie's branch where it lies. In the route of release
+2.0, 499 of the 736 tie sinks (26 in each cluster and the 8 connected
+REVISION ties) have a Metal2 segment of their own, and most of the others
+hang from a Metal3 trunk by a via stack. Design review E5 asks for every
+tie to reach one chosen layer, and that is open. Three attempts are
+recorded in run record r21: routing the tie nets alone from Metal3 up
+ahead of the full route (462 sinks, not repeatable), Via2 keep-outs over
+the tied pins (620), and Metal2 keep-outs along the pins' tracks as well
+(677 of 736, 0 router markers, the flow's wire length). The rest take a
+wrong-way Metal2 jog into the pad, and blocking those jogs left router
+markers. The flow uses none of them. A fix still lands new vias on the
+spare outputs, which have no wiring, so Metal1 to Metal3 change in any case
+(see the metal-only ECO record).
 
 
 Power

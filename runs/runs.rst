@@ -240,3 +240,13 @@ reasons.
      - 0
      - 29,209
      - 647,068
+   * - r21 tie routing trials for design review E5 on r20's global route (flow/scripts/tie_trial.tcl): via2, track, jog and oneway keep-outs
+     - the commit that adds flow/scripts/tie_trial.tcl (no flow input changed)
+     - detailed route only; best (track) 0 router markers and 677 of 736 ties cut on a Metal2 segment of their own, against 499 in the flow; jog and oneway stopped with markers
+     -
+     -
+     -
+     - 0
+     - 0 (via2, track)
+     -
+     -
