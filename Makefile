@@ -18,7 +18,6 @@ help:
 	@echo "make synth floorplan pdn place   flow stages (build/flow)"
 	@echo "make early            signoff --early on the placed database"
 	@echo "make floorplan-check  floorplan and scan targets on the placed database"
-	@echo "make tie-trial        a tie routing trial for design review E5 (TIE_TRIAL=via2, track, jog or oneway; build/trials)"
 	@echo "make signoff          every level (frozen, force-AIS, metal-only) from a clean checkout to GDS, then the full sign-off"
 
 include flow/flow.mk
@@ -27,7 +26,6 @@ include eco/meco/meco.mk
 include scripts/eco_changes.mk
 include scripts/pad_list.mk
 include scripts/power_report.mk
-include flow/tie_trial.mk
 
 check-tools:
 	@for tool in signoff openroad yosys verilator iverilog sby python3 klayout; do \
