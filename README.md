@@ -14,7 +14,7 @@ SIGNOFF PASS neap_tsi_eco: 31 passed; not applicable: rebuilt, levels, faults
 SIGNOFF PASS neap_tsi_meco: 31 passed; not applicable: rebuilt, levels, faults
 ```
 
-signoff/pending is empty. Every figure of r20 equals that of run r18, the record run of the same flow inputs at the same thread count, which wrote runs/signoff.csv; r20's final DEF is byte for byte that of run r19. The figures below come from r18 and hold for r20. Commits after 4897e75 add run records and documents, and change no input of the flow or of a check.
+signoff/pending is empty. Every figure of r20 equals that of run r18, the record run of the same flow inputs at the same thread count, which wrote runs/signoff.csv; r20's final DEF is byte for byte that of run r19. The figures below come from r18 and hold for r20. Commits after 4897e75 add run records, documents and the tie routing trials (flow/tie_trial.mk and its two scripts), which no flow stage or check reads. One part of the release 2.0 job is open: design review E5, spare ties on one chosen layer (see Open below).
 
 Run r18 was a clean clone beside the locked limits, with an empty build folder, that built the frozen chip at 10 threads and signed off the three levels side by side, each with `--record` from its own copy of the clone. The clone was made at 2ed6c50 and moved to 33a6b05 during the route stage; the two differ in the floorplan check and the metal-only GDS script, which no flow stage reads. Run r19, a release run of 4a859a6, failed at the metal-only level before any check ran, because that level's sign-off rule did not make the patched source copy and its synthesis (fixed in 398be4d), so 4a859a6 is not a release.
 
