@@ -68,6 +68,11 @@ Results
      - 448 after eight passes, stopped
      - not counted
      - not counted
+   * - ``track``, then the missed nets again
+     - ``track`` and 41 keep-outs on the tracks of the jogs found
+     - 3 after 48 passes, stopped
+     - not counted
+     - not counted
 
 The first attempt, in the development of release 2.0, routed the tie nets
 alone from Metal3 up ahead of the full route. It gave 462 of the 736 sinks
@@ -93,7 +98,14 @@ report of the tenth pass held 123 Metal2 and 30 Via2 markers, the shorts
 among them between those keep-outs and the tie nets' own wires, and the
 count fell from 276 to 153 over seven passes. With Metal2 routed in its preferred direction only (``oneway``,
 which applies to every net of the chip) the markers fell from 511 to 448
-over four passes. Both were stopped. The 86 track keep-outs left out are
+over four passes. Both were stopped. A third try went back to the
+``track`` route: the 44 nets with a sink still missed lost their wires, a
+Metal2 keep-out went on the track that each jog came from, over the pad's
+height (41 keep-outs, 22 left out beside other pins), and those nets were
+routed again with the rest of the chip's wires in place. The router held
+3 to 8 markers from its fourth pass to its 48th, and the run was stopped,
+so its tie count was not taken. That run came from a scratch script, not
+from tie_trial.tcl. The 86 track keep-outs left out are
 where another terminal's Metal1 shape lies on the same track within a via
 pad's reach of the keep-out.
 

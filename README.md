@@ -63,7 +63,7 @@ Closed: the specification, model, RTL, testbench, proofs, constraints, the 52% o
 
 Open:
 
-- Spare ties on one chosen layer (design review E5), after three attempts (run record r21, `make -f flow/tie_trial.mk`). Routing the tie nets alone from Metal3 up ahead of the full route gave 462 of the 736 spare tie sinks a Metal3 cut and stubs to the 16 REVISION ties, but its count changed from run to run. Via2 keep-outs over the tied pins in the full route gave 620 sinks a Metal2 segment of their own, and Metal2 keep-outs along each pin's track as well gave 677 of 736 (92.0%) with 0 router markers, against 499 in the flow's route. The other 59 take a wrong-way Metal2 jog into the pad; blocking the jogs with keep-outs, or routing Metal2 one way only, left router markers. None of the trials is in the flow, so release 2.0 ties on the router's layers. The metal-only change lands new Via1s on spare outputs and on rerouted nets' pins anyway, so that level changes Metal1 to Metal4 whatever layer the ties reach.
+- Spare ties on one chosen layer (design review E5), after three attempts (run record r21, `make -f flow/tie_trial.mk`). Routing the tie nets alone from Metal3 up ahead of the full route gave 462 of the 736 spare tie sinks a Metal3 cut and stubs to the 16 REVISION ties, but its count changed from run to run. Via2 keep-outs over the tied pins in the full route gave 620 sinks a Metal2 segment of their own, and Metal2 keep-outs along each pin's track as well gave 677 of 736 (92.0%) with 0 router markers, against 499 in the flow's route. The other 59 take a wrong-way Metal2 jog into the pad. Three ways of blocking the jogs were tried, and each left router markers and was stopped: keep-outs on the tracks beside every tied pin, Metal2 routed one way only, and keep-outs at the jogs found, with those nets routed again. None of the trials is in the flow, so release 2.0 ties on the router's layers. The metal-only change lands new Via1s on spare outputs and on rerouted nets' pins anyway, so that level changes Metal1 to Metal4 whatever layer the ties reach.
 - Mutant 16 survives. It inverts the test enable of copy 1's capture clock gate, so the capture registers also load in cycles whose value is never used. No output of the chip changes, and the testbench may not look inside the design, so no test can catch it: formal/mutant16.sby (abc pdr, run by `make prove`) proves the self-test results and merged words of the real copy, write distributor, read scheduler and lane merge equal at every step, assuming self-test and traffic at least 16 cycles apart, as the register file's one change per SPI frame ensures. Its `every_cycle` task, which must fail, shows that the lane byte itself differs in the unused cycles. The scan shift simulation fails on a netlist with that pin inverted. The loss is power only, which no check bounds.
 
 Exempted or unchecked:
