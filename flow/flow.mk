@@ -150,7 +150,7 @@ $(FLOW_OUT)/5_2_grt.odb: $(FLOW_STAMPS)/grt.sum
 global_route: $(FLOW_OUT)/5_2_grt.odb
 
 $(FLOW_STAMPS)/route.sum: $(FLOW_OUT)/5_2_grt.odb FORCE
-	$(call content_stamp,$(STAGE_COMMON) flow/scripts/route.tcl $(FLOW_OUT)/5_2_grt.odb)
+	$(call content_stamp,$(STAGE_COMMON) flow/scripts/route.tcl flow/scripts/tie_cut.tcl flow/scripts/tie_keepouts.tcl $(FLOW_OUT)/5_2_grt.odb)
 
 $(FLOW_OUT)/5_3_route.odb: $(FLOW_STAMPS)/route.sum
 	$(call openroad_stage,flow/scripts/route.tcl,$(FLOW_OUT)/5_2_grt.odb,$@)
@@ -167,7 +167,7 @@ post_route: $(FLOW_OUT)/5_4_post_route.odb
 
 # The finishing stage also writes 6_final.def and 6_final.v beside its database.
 $(FLOW_STAMPS)/finish.sum: $(FLOW_OUT)/5_4_post_route.odb FORCE
-	$(call content_stamp,$(STAGE_COMMON) flow/scripts/finish.tcl $(FLOW_OUT)/5_4_post_route.odb)
+	$(call content_stamp,$(STAGE_COMMON) flow/scripts/finish.tcl flow/scripts/tie_cut.tcl $(FLOW_OUT)/5_4_post_route.odb)
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_STAMPS)/finish.sum
 	$(call openroad_stage,flow/scripts/finish.tcl,$(FLOW_OUT)/5_4_post_route.odb,$@)

@@ -28,6 +28,15 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $final.v
 
+# Ties that a metal-only fix can cut on Metal2 alone (design review E5),
+# on the final wires; the misses are listed
+source [file dirname [info script]]/tie_cut.tcl
+lassign [tie_cut_report $::env(FLOW_REPORTS)/6_final_ties.misses Metal2] tie_line tie_misses
+set summary [open $::env(FLOW_REPORTS)/6_final_ties.txt w]
+puts $summary "6_final: $tie_line"
+close $summary
+puts "finish: $tie_line"
+
 # Extracted timing
 # extract_parasitics fills the database only, so the timer reads the wires
 # back from SPEF.

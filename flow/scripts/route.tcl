@@ -26,6 +26,16 @@ foreach clock [all_clocks] {
   }
 }
 
+# Tie keep-outs (design review E5)
+# Keep-outs at the tied inputs of the spare cells and REVISION bits bring
+# each tie onto a Metal2 segment of its own (flow/scripts/tie_keepouts.tcl,
+# the track variant of run record r21). They hold for this first detailed
+# route only.
+source [file dirname [info script]]/tie_cut.tcl
+source [file dirname [info script]]/tie_keepouts.tcl
+lassign [tie_keepouts_create track] tie_keepouts tie_sinks tie_left_out
+puts "route: $tie_sinks tie sinks, [llength $tie_keepouts] tie keep-outs, $tie_left_out Metal2 keep-outs left out beside other pins"
+
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set drc_report $::env(FLOW_REPORTS)/5_3_route_drc.rpt
 detailed_route \
@@ -33,6 +43,7 @@ detailed_route \
   -drc_report_iter_step 5 \
   -save_guide_updates \
   -verbose 1
+tie_keepouts_remove $tie_keepouts
 
 # Antennas
 # Diodes are placed where the routed wires still break the ratio, and the
@@ -60,9 +71,13 @@ if {[file exists $drc_report]} {
   }
   close $in
 }
+# Ties that a metal-only fix can cut on Metal2 alone; the misses are listed
+lassign [tie_cut_report $::env(FLOW_REPORTS)/5_3_route_ties.misses Metal2] tie_line tie_misses
 set summary [open $::env(FLOW_REPORTS)/5_3_route.txt w]
 puts $summary "5_3_route: $markers router markers, $antenna_nets nets over the antenna ratio"
+puts $summary "5_3_route: $tie_line"
 close $summary
 puts "route: $markers router markers, $antenna_nets nets over the antenna ratio"
+puts "route: $tie_line"
 
 write_db $::env(FLOW_OUTPUT)
