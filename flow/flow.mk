@@ -158,7 +158,7 @@ $(FLOW_OUT)/5_3_route.odb: $(FLOW_STAMPS)/route.sum
 route: $(FLOW_OUT)/5_3_route.odb
 
 $(FLOW_STAMPS)/post_route.sum: $(FLOW_OUT)/5_3_route.odb FORCE
-	$(call content_stamp,$(STAGE_COMMON) flow/scripts/post_route.tcl flow/scripts/extract.tcl flow/scripts/electrical.tcl flow/scripts/scale_spef.py flow/scripts/clock_balance.tcl flow/scripts/egress_setup.tcl flow/scripts/shift_misses.tcl $(FLOW_SHIFT_SDC) $(FLOW_OUT)/5_3_route.odb)
+	$(call content_stamp,$(STAGE_COMMON) flow/scripts/post_route.tcl flow/scripts/extract.tcl flow/scripts/electrical.tcl flow/scripts/scale_spef.py flow/scripts/clock_balance.tcl flow/scripts/egress_setup.tcl flow/scripts/shift_misses.tcl flow/scripts/tie_cut.tcl flow/scripts/tie_keepouts.tcl $(FLOW_SHIFT_SDC) $(FLOW_OUT)/5_3_route.odb)
 
 $(FLOW_OUT)/5_4_post_route.odb: $(FLOW_STAMPS)/post_route.sum
 	$(call openroad_stage,flow/scripts/post_route.tcl,$(FLOW_OUT)/5_3_route.odb,$@)

@@ -1,5 +1,5 @@
 # Tie routing trials for design review E5, outside make signoff
-# make -f flow/tie_trial.mk TIE_TRIAL=via2|track|jog|oneway routes the
+# make -f flow/tie_trial.mk TIE_TRIAL=via2|track|jog|oneway|redeal routes the
 # global-routed database (made by make, build/flow/5_2_grt.odb) again with
 # the trial's keep-outs (flow/scripts/tie_trial.tcl) and writes the
 # database, the router markers and the tie cut counts to build/trials/.

@@ -539,16 +539,20 @@ proc route_changes {tag} {
     set in [open $drc]
     set markers "[string map {\n { } \t { }} [read $in]] "
     close $in
+    # The report escapes a bus bit as the database names it (revision\[0\]),
+    # so names are compared with their escapes taken off on both sides.
     set changed [lmap net $::routed_nets {string map {\\ {}} [$net getName]}]
     foreach {match first second} [regexp -all -inline {srcs: net:(\S+) net:(\S+)} $markers] {
       foreach {held other} [list $first $second $second $first] {
-        if {$held ni $changed && $held ni $reroute && ($other in $changed || [dict exists $::cut_requests $held])} {
+        if {[string map {\\ {}} $held] ni $changed && $held ni $reroute
+            && ([string map {\\ {}} $other] in $changed || [dict exists $::cut_requests $held])} {
           lappend blocking $held
         }
       }
     }
     foreach name [dict keys $::cut_requests] {
-      if {$name ni $reroute && [string first "net:[string map {\\ {}} $name] " $markers] >= 0} {
+      if {$name ni $reroute && ([string first "net:$name " $markers] >= 0
+          || [string first "net:[string map {\\ {}} $name] " $markers] >= 0)} {
         lappend blocking $name
       }
     }

@@ -27,6 +27,8 @@ proc read_extracted {db spef} {
   read_spef $spef
 }
 set ::script_dir [file dirname [info script]]
+source [file join $::script_dir tie_cut.tcl]
+source [file join $::script_dir tie_keepouts.tcl]
 
 # Slew and load as sign-off will read them
 # Sign-off reads the slow corner with 1.12 times the nominal capacitance of
@@ -434,6 +436,10 @@ proc repair_round {round changes shift_endpoints} {
   puts "post_route: round $round, [llength $locked] cells held, $changed nets to route again"
   global_route -end_incremental
 
+  # The route stage's tie keep-outs hold again, so that the ties routed
+  # again near a changed cell stay on Metal2 segments of their own (in
+  # record run r22, without them, the rounds took 14 of those segments)
+  set tie_keepouts [lindex [tie_keepouts_create track] 0]
   set drc_report $::env(FLOW_REPORTS)/5_4_post_route_drc.rpt
   detailed_route -output_drc $drc_report -verbose 1
 
@@ -447,6 +453,7 @@ proc repair_round {round changes shift_endpoints} {
     connect_supplies
     detailed_route -output_drc $drc_report -verbose 1
   }
+  tie_keepouts_remove $tie_keepouts
   return $changed
 }
 
