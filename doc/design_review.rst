@@ -269,8 +269,8 @@ covers the case.
      - The interface states that the clear takes effect once the address
        byte is taken and that a frame cut after it loses the count.
      - read_clear at the metal-only level: reads cut at bit 16 and at bit
-       40 leave the count cleared, a read cut at bit 12 keeps it (run
-       r18); the run fails on the frozen RTL
+       40 leave the count cleared, a read cut at bit 12 keeps it (runs
+       r18 and r24); the run fails on the frozen RTL
    * - E2
      - Read-and-clear patches applied after the force-AIS ones give the
        metal-only level a netlist with force-AIS logic that its layout
@@ -280,7 +280,7 @@ covers the case.
        sources (eco/eco.mk, eco/meco/meco.mk). REVISION reads 0x00, 0x02
        and 0x01, from the model's table.
      - spi at each level (REVISION against the model's value); equiv at
-       each level (run r18)
+       each level (runs r18 and r24)
    * - E3
      - Spares placed after the chains are stitched leave their flops on no
        chain.
@@ -289,7 +289,7 @@ covers the case.
        stitch, and their flops join the chains with D tied low and reset
        on the core reset.
      - floorplan check spare-flops-on-chains (56 of 56); scan shift
-       simulation of the final netlist (run r18)
+       simulation of the final netlist (runs r18 and r24)
    * - E4
      - A metal-only change cannot add the delay cell, diode or buffer that
        its hold, antenna or fanout repair would need.
@@ -297,7 +297,7 @@ covers the case.
      - Each cluster holds a delay cell, two antenna diodes and buffers of
        two drives, and the metal-only script repairs with them.
      - hold, antenna and fanout at the metal-only level with no cell added
-       (run r18, no repair needed)
+       (runs r18 and r24, no repair needed)
    * - E5
      - The router ties spare inputs on any layer, often Metal1, and the
        all-layer ECO recipe moves fill, legalizes and adds diodes, so a fix
@@ -305,14 +305,16 @@ covers the case.
      - serious
      - The metal-only script leaves fill and placement alone, holds the
        untouched wiring, routes only the changed nets and refills only the
-       changed masks. Ties reaching one chosen layer is open after three
-       attempts (run record r21): a first route of the tie nets alone from
-       Metal3 up (462 of 736 spare tie sinks cut on Metal3, not
-       repeatable), Via2 keep-outs over the tied pins in the full route
-       (620 of 736 cut on a Metal2 segment of their own, against 499 in
-       the flow), and those with Metal2 keep-outs along each pin's track
-       (677 of 736, 0 router markers). The rest take a wrong-way Metal2
-       jog into the pad, and both ways of blocking it tried left router
-       markers. None is in the flow.
+       changed masks. From release 2.1 the route stage and the post-route
+       rounds hold Via2 keep-outs over every tied input pin and Metal2
+       keep-outs along its tracks, and 675 of the 736 tie sinks have a
+       Metal2 segment of their own in the final chip, against 499 in
+       release 2.0. Every tie on that layer is open: the other 61 take a
+       wrong-way Metal2 jog into the pad or a tie running on through it.
+       Run records r21 and r23 give the attempts that did not close it:
+       the tie nets routed alone from Metal3 up (not repeatable), three
+       ways of blocking the jogs (router markers), and the missed inputs
+       dealt to the cluster's other tie (703 of 736, not in the flow).
      - ``[frozen]`` with base_layers and the held masks at the metal-only
-       level; the GDS check of the changed masks (run r18); ties open
+       level; the GDS check of the changed masks; the tie count of the
+       route and finishing stages (675 of 736 in run r24); ties open

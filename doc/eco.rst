@@ -378,3 +378,31 @@ either mode, so no hold cell was added, and ``make eco-changes`` gave::
    * - bench and gate-level runs
      - 17 of 17 with ``force_ais``, 24 of 24
 
+Release 2.1
+-----------
+
+Release 2.1 routes the frozen chip with the tie keep-outs of design review
+E5, and the same script makes the same change on it. In release run r24
+the first extraction again found no endpoint under 0.02 ns in either mode
+(worst 0.049 ns), and ``make eco-changes`` gave::
+
+   ECO script count: 88 added, 0 removed, 0 moved, 0 resized, of 29217 frozen cells, change 0.301% against 2%
+   sign-off count: 81 added, 0 removed, 0 moved, of 29305 placed cells after the ECO, change 0.276% against 2%
+   left out of the sign-off count: 7 added, 0 removed and 0 moved cells without a signal output
+
+.. list-table:: Sign-off of the ECO level in run r24
+   :header-rows: 1
+
+   * - figure
+     - run r24
+   * - verdict
+     - ``SIGNOFF PASS neap_tsi_eco: 31 passed; not applicable: rebuilt, levels, faults``, also with ``--release``
+   * - setup, func, slow
+     - +0.018 ns (``out_data[2]``), registers +0.485 ns
+   * - hold, func and shift, fast
+     - +0.034 ns
+   * - static IR drop, power
+     - 0.53%, 103.3 mW
+   * - bench and gate-level runs
+     - 17 of 17 with ``force_ais``, 24 of 24
+

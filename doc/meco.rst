@@ -83,15 +83,18 @@ changed nets in a scratch session read from the DEF, in which every other
 net is special wiring with its own shapes, and splices the new wiring back
 into the database. A tie net of a spare input keeps its wiring and loses
 only the branch to the freed pin. The scratch route uses Metal2 and Metal3
-and keeps vias onto cell pins inside the pin shapes. The script then
+and keeps vias onto cell pins inside the pin shapes. When its markers pair
+a held net with a changed one, that held net is given to the router in
+full in a second attempt, at most three attempts in all; in release 2.1
+the clock net beside REVISION bit 0's register pin is one. The script then
 compares every net's wiring with the frozen DEF and stops if a net outside
-the change differs.
+the change and those given to the router differs.
 
 Every new connection lands a Via1 on a cell pin, because the spare outputs
 have no wiring and a net that gains a load is routed again. A via carries
 its Metal1 enclosure, so Metal1 is among the masks that change although no
-Metal1 wire is drawn. One rerouted net lost the Metal4 hop of its frozen
-route, so Via3 and Metal4 change too. The masks that change are Metal1 to
+Metal1 wire is drawn. Rerouted nets lose the Metal4 hops of their frozen
+routes, so Via3 and Metal4 change too. The masks that change are Metal1 to
 Metal4 and Via1 to Via3. Via4, Metal5 and the top metals stay, and
 signoff/neap_tsi_meco.toml holds them with ``[frozen] layers`` (the command
 holds the layers listed there, unchanged).
@@ -110,17 +113,17 @@ fast corners in both modes. A hold miss on the new path would take the
 cluster's delay cell, and a new net over the antenna ratio one of its two
 diodes, each with a second scratch route. Neither was needed.
 
-Record of run r18
------------------
+Record of release run r24
+-------------------------
 
-The stage's own record is ``build/meco/reports/6_meco_change.txt``. In run
-r18 it gave the following.
+The stage's own record is ``build/meco/reports/6_meco_change.txt``. In
+release run r24 (release 2.1) it gave the following.
 
 .. list-table:: Change
    :header-rows: 1
 
    * - item
-     - run r18
+     - run r24
    * - spare cells used
      - ``spare_14_or2``, ``spare_14_mux2`` (the cluster 131.6 um from the
        centre of the taps)
@@ -131,15 +134,18 @@ r18 it gave the following.
        ``u_core.u_regs.write_or_read_valid``
    * - nets routed again
      - the write decode net, the delayed ``read_valid`` copy, the inverted
-       read decode, ``revision_high[0]`` and the two new nets
+       read decode, ``revision_high[0]``, the two new nets, and the held
+       clock net ``clknet_4_12__leaf_core_cclk_regs``, which blocked the
+       register pin of REVISION bit 0 in the first route attempt and was
+       then given to the router in full, on Metal2 and Metal3
    * - tie nets cut (branch only)
-     - ``spare_14_high0``, ``high1``, ``low0``, ``low1`` (2, 4, 8 and 3
+     - ``spare_14_high0``, ``high1``, ``low0``, ``low1`` (3, 4, 8 and 4
        shapes removed) and ``revision[0]`` (all 7)
    * - repairs with spare cells
      - none needed
    * - shapes added and removed
-     - Metal2 +73 -32, Metal3 +30 -16, Metal4 -3, Via1 +10 -8, Via2 +43
-       -18, Via3 -5
+     - Metal2 +130 -72, Metal3 +75 -29, Metal4 -6, Via1 +18 -16, Via2
+       +73 -26, Via3 -10 (12 nets)
    * - masks changed
      - Metal1 (Via1 landings only), Via1, Metal2, Via2, Metal3, Via3,
        Metal4
@@ -153,17 +159,19 @@ r18 it gave the following.
      - setup
      - hold
    * - func, slow
-     - +4.259 (to the gate enable)
-     - +1.458 (to ``map_errors[3]``)
+     - +4.264 (to the gate enable)
+     - +1.453 (to ``map_errors[3]``)
    * - func, fast
-     - +7.463
-     - +0.547
+     - +7.465
+     - +0.545
    * - shift, slow
-     - +33.359
-     - +1.458
+     - +33.363
+     - +1.453
    * - shift, fast
-     - +36.563
-     - +0.547
+     - +36.565
+     - +0.545
 
-The chip-wide worst slacks of the level are those of the frozen chip,
-since no other path changed.
+The chip-wide worst slacks of the level are those of the frozen chip to
+within 0.0001 ns in run r24 (setup +0.072 ns at ``out_data[2]``, hold
++0.034 ns at fast), although the held clock net routed again carries the
+clock to the registers of its leaf.

@@ -842,20 +842,31 @@ and a flop taken by a fix stays on its chain (design review E3). The
 floorplan check counts the clusters, their spread and the spare flops on
 the chains.
 
-The ties are routed with the other nets, on whatever layer the router
-takes, so a fix cuts a tie's branch where it lies. In the route of release
-2.0, 499 of the 736 tie sinks (26 in each cluster and the 8 connected
-REVISION ties) have a Metal2 segment of their own, and most of the others
-hang from a Metal3 trunk by a via stack. Design review E5 asks for every
-tie to reach one chosen layer, and that is open. Three attempts are
-recorded in run record r21: routing the tie nets alone from Metal3 up
-ahead of the full route (462 sinks, not repeatable), Via2 keep-outs over
-the tied pins (620), and Metal2 keep-outs along the pins' tracks as well
-(677 of 736, 0 router markers, the flow's wire length). The rest take a
-wrong-way Metal2 jog into the pad, and blocking those jogs left router
-markers. The flow uses none of them. A fix still lands new vias on the
-spare outputs, which have no wiring, so Metal1 to Metal3 change in any case
-(see the metal-only ECO record).
+Metal2 is the chosen layer of the ties. The route stage and the
+post-route rounds hold keep-outs at every tied input pin while they route
+(flow/scripts/tie_keepouts.tcl): a Via2 keep-out 0.2 um beyond the pin, so
+that no via stack from a Metal3 trunk lands on it and the tie leaves its
+Via1 on Metal2, and a Metal2 keep-out on each of the pin's own tracks,
+0.45 um from the pin on the side away from the tie cell, so that the tie
+does not run on through the pin's Via1 pad along the track. A keep-out
+that would come within 0.51 um of another terminal's Metal1 shape is left
+out (86 of them). The keep-outs are removed before each database is
+written, and the route and finishing stages count the tie sinks that a
+fix can cut by removing one Metal2 segment that feeds that sink alone
+(flow/scripts/tie_cut.tcl, reports 5_3_route.txt and 6_final_ties.txt).
+In release run r24, 675 of the 736 tie sinks (26 in each cluster and the
+8 connected REVISION ties) have such a segment, against 499 in release
+2.0, with the flow's wire length and no router marker. Design review E5
+asks for every tie, and that is open. The other 61 take a wrong-way
+Metal2 jog into the pad, or have the tie running on through the pad along
+its track, so the pad lies on the tie's way to another input. Run records
+r21 and r23 give the attempts that did not close it: routing the ties
+alone from Metal3 up (not repeatable), three ways of blocking the jogs
+(each left router markers), and dealing the missed inputs to the
+cluster's other tie of the same polarity (703 of 736 at the route stage,
+not in the flow). The 8 unused REVISION tie-high outputs have no wiring.
+A fix still lands new vias on the spare outputs, which have no wiring, so
+Metal1 to Metal3 change in any case (see the metal-only ECO record).
 
 
 Power

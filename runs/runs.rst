@@ -250,3 +250,33 @@ reasons.
      - 0 (via2, track)
      -
      -
+   * - r22 first run of the tie keep-outs in the route stage: clone of 92e7e0d, flow again from the route stage on r20's earlier stages, the three levels side by side with --record (not committed)
+     - 92e7e0d
+     - frozen and force-AIS SIGNOFF PASS (record written, not judged); metal-only stopped in its ECO route (two markers against a held clock net, fixed in 1dabb21); 677 of 736 ties on a Metal2 segment of their own after the route stage, 663 in the final chip
+     - +0.072 (sign-off, func slow, out_data[2] against OCLK)
+     - 0
+     - +0.034 (sign-off, func and shift fast)
+     - 0
+     - 0
+     - 29,217
+     - 647,135
+   * - r23 post-route and finishing stages of 1dabb21 on r22's route database, the metal-only level on that build, and trial redeal on r20's global route
+     - 1dabb21
+     - 675 of 736 ties on a Metal2 segment of their own in the final chip; metal-only SIGNOFF PASS with the held clock net routed again (lock not judged, scratch copy); redeal 703 of 736 at the route stage, not in the flow
+     -
+     -
+     -
+     - 0
+     - 0
+     - 29,217
+     - 647,135
+   * - r24 release run of release 2.1: clean clone, empty build, make signoff with the three levels side by side, then signoff run --release at each
+     - 1dabb21 (release 2.1)
+     - all three levels SIGNOFF PASS with lock and record judged, and --release PASS at each; 675 of 736 ties on a Metal2 segment of their own
+     - +0.072 (sign-off, func slow, out_data[2] against OCLK)
+     - 0
+     - +0.034 (sign-off, func and shift fast)
+     - 0
+     - 0
+     - 29,217
+     - 647,135
