@@ -79,7 +79,7 @@ ci: check-tools
 clean:
 	rm -rf build/*
 
-# Hand-off views of both levels
+# Hand-off views of the three levels
 include flow/handoff.mk
 
 # Full sign-off: the chip from a clean build to GDS, the command, then the

@@ -6,7 +6,7 @@ pointer aligner and the next stage of the same direction, one chip per
 direction of each line. These notes are for the card and chip integration
 engineers: how to connect it, start it and change its connections in
 service. Pins, registers and board timing are in the interface description
-(doc/interface.rst).
+(the interface description).
 
 Connections
 -----------
@@ -58,10 +58,16 @@ Changing connections in service
 
 Write the new map into the standby map, then write SWAP.REQUEST. The swap
 takes effect at the first row of the next multiframe by the chip's own
-count, so at most 36 rows (4.5 ms) later, and sets ALARM.SWAP_DONE. No byte
+count, so at most 36 rows (0.5 ms) later, and sets ALARM.SWAP_DONE. No byte
 is lost or repeated, and the latency stays the same. While the swap is
 pending, map accesses are refused, so poll STATUS.SWAP_PENDING before
 writing the next map. SWAP.CANCEL withdraws a pending request.
+
+The 36-row bound holds only while rows arrive. While the receiver is out of
+frame (after a reset with no C1) or the datapath is held in a soft reset,
+the request stays pending and map accesses stay refused. A host whose poll
+runs out of time writes SWAP.CANCEL, which withdraws the request, or clears
+CTRL.ENABLE, which makes the swap take effect at once.
 
 Alarms and recovery
 -------------------
@@ -69,7 +75,10 @@ Alarms and recovery
 Every alarm is a sticky bit in ALARM, cleared by writing 1, with an
 interrupt enable in IRQ_MASK. PARITY and FORMAT point at the aligner or
 the bus. UNDERFLOW, OVERFLOW and COLLISION never rise in normal traffic;
-one of them means a clock outside its range. After a reframe, a lost row
+one of them means a clock outside its range. The one exception is
+UNDERFLOW when the host clears CTRL.ENABLE: the datapath stops at once,
+the output row being sent carries 0x00 in the words not yet read, and
+UNDERFLOW is set. After a reframe, a lost row
 or a soft reset, the chip recovers by itself within two rows, with the same
 latency as before. CTRL.LINE_RESET and CTRL.CORE_RESET reset the datapath
 without touching the registers or the maps.
@@ -77,15 +86,17 @@ without touching the registers or the maps.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of both levels, the frozen chip
-under build/views/neap_tsi/ and the ECO under build/views/neap_tsi_eco/,
-and ``make signoff`` runs it as its last step. Each level is made from its
-own final database (build/flow/6_final.odb and build/eco/6_final.odb) in
-one OpenROAD session per corner, and its folder takes the level's name only
-once every view is there. A missing database or file, a crash or an
-incomplete timing model stops the target with an error. The file names
-carry the level, while every view names the cell ``neap_tsi``, so the two
-sets are alternatives for the same socket. The pad list with its board
+``make views`` writes the hand-off views of the three levels: the frozen
+chip under build/views/neap_tsi/, the force-AIS ECO under
+build/views/neap_tsi_eco/ and the metal-only ECO under
+build/views/neap_tsi_meco/. ``make signoff`` runs it as its last step.
+Each level is made from its own final database (build/flow/6_final.odb,
+build/eco/6_final.odb and build/meco/6_final.odb) in one OpenROAD session
+per corner, and its folder takes the level's name only once every view is
+there. A missing database or file, a crash or an incomplete timing model
+stops the target with an error. The file names carry the level, while
+every view names the cell ``neap_tsi``, so the three sets are alternatives
+for the same socket. The pad list with its board
 timing is in the interface description.
 
 .. list-table::
@@ -101,7 +112,7 @@ timing is in the interface description.
    * - abstract
      - LEVEL.lef
      - ``write_abstract_lef`` on the final database, before extraction.
-       The 1,724 by 3,920 um die with 85 pins and the drawn metal of Metal1
+       The 1,598 by 3,920 um die with 85 pins and the drawn metal of Metal1
        to TopMetal2 as obstructions (about 6,400 rectangles). Supply pins
        are their bond pads on TopMetal2. A signal pin is the 70 by 3 um
        Metal2 shape at the inner edge of its bond pad, where the database

@@ -5,7 +5,7 @@ This page gives what is seen at the pins and registers of Neap-TSI: the
 pads with their board timing, the telecom buses, the SPI frame, the
 register map, and what happens where two requests meet on one address or
 resource. The line format and the markers are in the specification
-(doc/plan.rst, section Line format).
+(section Line format).
 
 
 Pads
@@ -299,3 +299,291 @@ no. edge  pos cell                   net              direction        x      y 
 === ===== === ====================== ================ ================ ====== ====== =============== ============== =============== =============== =================== ===================
 
 .. End of the generated pad list
+
+
+SPI frame
+---------
+
+The port is an SPI slave in mode 0 (SCLK low when idle, data taken on the
+rising edge and changed on the falling edge), most significant bit first.
+A frame starts when ``spi_cs_n`` falls and ends when it rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - write frame (command 0x02)
+     - read frame (command 0x03)
+   * - 0
+     - command on MOSI
+     - command on MOSI
+   * - 1
+     - register address on MOSI
+     - register address on MOSI
+   * - 2
+     - data bits 31:24 on MOSI
+     - dummy byte; MISO is 0
+   * - 3 to 5
+     - data bits 23:0 on MOSI
+     - data bits 31:8 on MISO
+   * - 6
+     -
+     - data bits 7:0 on MISO
+
+MISO is high-impedance between frames. Its driver is switched on by the
+first falling SCLK edge of a frame, before the first bit that the host
+takes from it, and off as soon as ``spi_cs_n`` rises.
+
+A write takes effect when the last data bit (bit 47 of the frame) is taken.
+A frame that ends earlier writes nothing. A read samples the register after
+the address byte, and MISO carries the value from bit 24. Bits after the
+end of a frame's fields are ignored. A frame with any other command does
+nothing, and MISO then stays 0.
+
+``spi_cs_n`` must stay high for at least 50 ns between frames, and
+``rst_n`` must rise at least 50 ns before the first frame. A frame while
+the register side is in reset changes nothing, and a read then returns
+0x00000000.
+
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. An unlisted address reads
+0 and ignores writes, and unlisted bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x00
+     - ID
+     - RO
+     - 0x4E545349
+     - device identifier
+   * - 0x04
+     - CTRL
+     - RW
+     - 0
+     - [0] ENABLE, [1] LAYOUT (0 AU-3, 1 AU-4), [2] LINE_RESET,
+       [3] CORE_RESET
+   * - 0x08
+     - STATUS
+     - RO
+     - 0x20
+     - [0] IN_FRAME, [1] ACTIVE_MAP, [2] SWAP_PENDING, [3] MBIST_BUSY,
+       [4] MBIST_DONE, [5] RUNNING
+   * - 0x0C
+     - ALARM
+     - RW1C
+     - 0
+     - [0] PARITY, [1] FORMAT, [2] MAP_ERROR, [3] UNDERFLOW,
+       [4] OVERFLOW, [5] COLLISION, [6] REFUSED, [7] SWAP_DONE,
+       [8] MBIST_DONE
+   * - 0x10
+     - IRQ_MASK
+     - RW
+     - 0
+     - [8:0] one enable per ALARM bit
+   * - 0x14
+     - SWAP
+     - WO
+     -
+     - [0] REQUEST, [1] CANCEL
+   * - 0x18
+     - MAP_ADDR
+     - RW
+     - 0
+     - [9:0] map word address
+   * - 0x1C
+     - MAP_WDATA_LO
+     - RW
+     - 0
+     - map word bits 31:0
+   * - 0x20
+     - MAP_WDATA_HI
+     - RW
+     - 0
+     - map word bits 63:32
+   * - 0x24
+     - MAP_CMD
+     - WO
+     -
+     - [0] WRITE, [1] READ (WRITE wins if both are set)
+   * - 0x28
+     - MAP_RDATA_LO
+     - RO
+     - 0
+     - map word bits 31:0 of the last read
+   * - 0x2C
+     - MAP_RDATA_HI
+     - RO
+     - 0
+     - map word bits 63:32 of the last read
+   * - 0x30
+     - MBIST
+     - WO
+     -
+     - [0] START
+   * - 0x34
+     - MBIST_FAIL
+     - RO
+     - 0
+     - [3:0] bank 0 of copies 0 to 3, [7:4] bank 1 of copies 0 to 3,
+       [8] map 0, [9] map 1
+   * - 0x38
+     - MAP_ERRORS
+     - RO, write clears
+     - 0
+     - [15:0] active map words read with at least one entry whose source
+       is 4,032 or more, saturating
+   * - 0x3C
+     - REVISION
+     - RO
+     - 0x00
+     - [7:0] silicon revision
+
+CTRL.ENABLE lets the datapath write and read the data macros. With it at 0
+the receiver still frames and the generator still sends overhead, with
+0x00 payload. LINE_RESET and CORE_RESET each hold the datapath on both
+clocks in reset while set (specification, section Resets). LAYOUT must only
+be changed while ENABLE is 0. Clearing ENABLE stops the datapath at once:
+the output row being sent carries 0x00 in the words not yet read, and
+ALARM.UNDERFLOW is set (specification, section Read scheduler).
+
+STATUS.RUNNING is 1 when the datapath is out of reset on both clocks, so
+STATUS reads 0x20 (RUNNING) after a chip reset with ``cclk`` and ``iclk``
+running, from the first frame that the host may send.
+STATUS.MBIST_DONE stays set from the end of a test until the next START.
+
+MAP_ERRORS counts one per map word, however many of its four entries are
+out of range. A write of any value clears it, and a word counted in the
+cycle of the write counts as 1 after the clear.
+
+REVISION tells which revision of the silicon the host talks to. It reads
+0x00 on the frozen chip, 0x02 after the force-AIS change and 0x01 after
+the metal-only change described below. Each bit is driven by one of a
+tie-high and a tie-low cell placed beside each other, so one metal
+connection sets the bit and a change on the metal masks alone can give a
+new value.
+
+An ALARM bit is set by its event and cleared by writing 1 to it. An event
+in the same cycle as the clearing write wins. ``irq_n`` is driven low
+while any ALARM bit with its IRQ_MASK bit set is 1.
+
+.. list-table:: Alarm events
+   :header-rows: 1
+
+   * - bit
+     - set by
+   * - PARITY
+     - an ingress word with even parity
+   * - FORMAT
+     - a reframe, a missing C1, a misplaced marker or a wrong SPE level
+   * - MAP_ERROR
+     - an active map entry with a source of 4,032 or more, at its read
+   * - UNDERFLOW
+     - a payload word of a locked output row that was not in the egress
+       store in time
+   * - OVERFLOW
+     - an ingress word that found the ingress store full and was dropped
+   * - COLLISION
+     - a data macro read suppressed because the macro was written in the
+       same cycle
+   * - REFUSED
+     - a refused map access, swap request, self-test start or ENABLE write
+   * - SWAP_DONE
+     - a swap taking effect
+   * - MBIST_DONE
+     - the end of a self-test
+
+MAP_ERRORS read-and-clear (revision 0x01)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the frozen chip the host reads MAP_ERRORS and then writes it to clear
+it, and a word counted between the read and the write is lost. The
+metal-only change makes the register read-and-clear, and REVISION then
+reads 0x01. The force-AIS chip keeps the frozen behaviour.
+
+After the change a read of MAP_ERRORS returns the count and clears it in
+the same core cycle. A word counted in that cycle is not in the value
+returned and counts as 1 after the clear. No word is lost between reads,
+so the sum of the values that the host reads equals the number of words
+counted. A write still clears the count as before.
+
+The clear takes effect once the read's address byte is taken, at bit 16
+of the frame. A frame that is cut after that loses the count, whether it
+ends at bit 16 or inside the data bits (at bit 40, for example). A frame
+cut before bit 16 reads nothing and clears nothing.
+
+Map access
+~~~~~~~~~~
+
+To write map word j of the standby map, write j to MAP_ADDR, the word to
+MAP_WDATA_LO and MAP_WDATA_HI, then 1 to MAP_CMD. To read it back, write
+j to MAP_ADDR and 2 to MAP_CMD, then read MAP_RDATA_LO and MAP_RDATA_HI.
+The access is done within four CCLK cycles, long before the next SPI frame
+can arrive.
+
+A typical start after reset, with the datapath disabled: load the standby
+map, request a swap (it takes effect at once), load the new standby map,
+set CTRL.LAYOUT, then set CTRL.ENABLE. To change the connections in
+service: load the standby map, request a swap, and poll
+STATUS.SWAP_PENDING or wait for ALARM.SWAP_DONE.
+
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - host map write or read against a pending swap
+     - refused, ALARM.REFUSED, the map is unchanged, MAP_RDATA keeps the
+       last word read
+   * - host map write or read against self-test
+     - refused from START until the cycle after A_BIST_EN falls,
+       ALARM.REFUSED, the map is unchanged, MAP_RDATA keeps the last word
+       read
+   * - host map write against a datapath read
+     - never meet: the host reaches only the standby macro and the
+       datapath only the active one
+   * - swap taking effect against a host map access
+     - never meet: accesses are refused while the swap is pending
+   * - two swap requests
+     - the second, while the first is pending, changes nothing
+   * - swap request while ENABLE is 0
+     - takes effect at once, ALARM.SWAP_DONE
+   * - swap request still pending when ENABLE is cleared
+     - takes effect at once, ALARM.SWAP_DONE
+   * - swap request while no rows arrive (receiver out of frame, or the
+       datapath held in a soft reset)
+     - stays pending, and map accesses stay refused, until SWAP.CANCEL or
+       ENABLE = 0
+   * - cancel with no swap pending
+     - does nothing
+   * - read and write of one data macro in one cycle
+     - never in normal traffic; the read is suppressed, its word's four
+       bytes are 0x00 and ALARM.COLLISION is set
+   * - SPI frame during chip reset
+     - ignored, reads return 0x00000000
+   * - SPI frame during a soft reset
+     - served normally, since the register file is not reset
+   * - self-test START while ENABLE is 1 or a test runs
+     - refused, ALARM.REFUSED
+   * - ENABLE set while a test runs
+     - refused, ENABLE stays 0, ALARM.REFUSED; the other CTRL bits are
+       written
+   * - alarm event and its clearing write in one cycle
+     - the event wins and the bit stays set
+   * - map word counted and MAP_ERRORS written in one cycle
+     - MAP_ERRORS is 1 after the write
+   * - map word counted and MAP_ERRORS read in one cycle
+     - the read returns the count without the word. Revision 0x01 then
+       holds 1, the other revisions hold the count plus 1

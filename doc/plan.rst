@@ -234,7 +234,8 @@ While in frame the position advances every cycle, and:
   count to 0 at once, so that the row counts as the first of a
   multiframe. Without V1 the count keeps running, so the 36-row count
   never depends on V1 being present;
-* a J1 at word 36 of row 0 is expected and changes nothing;
+* a J1 at word 36 of row 0 is expected and changes nothing, and a missing
+  J1 sets no alarm and changes nothing;
 * a marker with SPE high at any other place, and an SPE level that does
   not match the word, set ALARM.FORMAT and change nothing.
 
@@ -298,11 +299,15 @@ happens:
 
 * its bank starts a newer row (the bank's sequence number changes);
 * the egress generator retires the row;
-* the other bank holds a newer complete row that has not been read.
+* the other bank holds a newer complete row that has not been read;
+* CTRL.ENABLE is cleared. Every fetch is gated with ENABLE, and the write
+  distributor clears both ``complete`` flags, so the read stops at once.
+  The words of that output row not yet read are sent as 0x00 and
+  ALARM.UNDERFLOW is set (the egress rule for a locked slot, below).
 
-In normal traffic none of them happens, because row N is read between line
-cycles of about 1,100 and 2,120 after it starts, and row N+2 starts writing
-the same bank near line cycle 2,220.
+In normal traffic with ENABLE at 1 none of them happens, because row N is
+read between line cycles of about 1,100 and 2,120 after it starts, and
+row N+2 starts writing the same bank near line cycle 2,220.
 
 Read path in CCLK cycles: R0 map address, R1 map read, R2 map word captured
 beside the pins of its own macro (64 bits for each macro), R3 active entry
@@ -351,12 +356,17 @@ ALARM.SWAP_DONE is set when the swap takes effect.
   does nothing.
 * A second request while one is pending changes nothing.
 * While CTRL.ENABLE is 0 a request takes effect at once, so the host can
-  load both maps before it enables the datapath.
+  load both maps before it enables the datapath. A request still pending
+  when ENABLE is cleared also takes effect at once and sets
+  ALARM.SWAP_DONE.
 * From the start of self-test until the cycle after A_BIST_EN falls, map
   accesses and swap requests are refused and set ALARM.REFUSED.
 
 Because the swap waits for the receiver's own 36-row count, it completes
-within 36 rows even when no V1 arrives.
+within 36 rows even when no V1 arrives. This holds only while rows arrive.
+While the receiver is out of frame (after a reset with no C1) or the
+datapath is held in a soft reset, a request stays pending and map accesses
+stay refused until SWAP.CANCEL or CTRL.ENABLE = 0.
 
 Lane merge
 ~~~~~~~~~~
