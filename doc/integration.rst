@@ -138,10 +138,10 @@ temperature corner, so the three SPEF files of a level carry exactly the
 same resistances and capacitances and differ only in their date line. For
 the frozen chip they also equal the SPEF of the finishing stage. Sign-off
 times the chip on the same extraction, but scales the capacitance by 1.12
-at slow and 0.88 at fast. The hand-off SPEF has no such scaling, and on it
-the worst setup slack at slow is +0.477 ns, where sign-off reports
-+0.383 ns. Each level's logs/ folder holds the worst setup and hold slack
-of every corner on the hand-off SPEF.
+at slow and 0.88 at fast. The hand-off SPEF has no such scaling: on the
+final database of run r09 the worst setup slack at slow was +0.477 ns on
+it, where sign-off reported +0.383 ns. Each level's logs/ folder holds the
+worst setup and hold slack of every corner on the hand-off SPEF.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -154,14 +154,17 @@ into the arcs. The model is made with the functional SDC, with ``scan_en``
 and ``test_mode`` held low, propagated clocks and the extracted wires.
 There is no model of the shift mode.
 
-Each model has 85 pins and 136 arcs, at every corner and at both levels.
-The figures below are from the slow model of the frozen chip, made from the
-final database of run r09, with output delays read at the board load of
-8 pF. Runs r13, r15 and r17 built the views of both levels again on the 52%
-outline, and the view script's own check passed on each (every free port carries an arc,
-every clock port is a clock pin), but its figures were not read into this
-table. The ECO's models have the same arcs, and their figures differ from
-the frozen chip's by at most 25 ps (the recovery of ``rst_n`` against
+Each model of the frozen chip and of the force-AIS ECO has 85 pins and
+136 arcs, at every corner. The figures below are from the slow model of the
+frozen chip, made from the final database of run r09, with output delays
+read at the board load of 8 pF. Runs r13, r15 and r17 built the views of
+those two levels again on the 52% outline, and runs r19, r20 and r24 built
+the views of all three levels. The view script's own check passed on each
+(every free port carries an arc, every clock port is a clock pin), but
+their figures were not read into this table, and the pin and arc counts of
+the metal-only ECO's models were not read. The force-AIS ECO's models have
+the same arcs as the frozen chip's, and their figures differ from the
+frozen chip's by at most 25 ps (the recovery of ``rst_n`` against
 ``cclk``).
 
 .. list-table::
