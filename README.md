@@ -16,7 +16,7 @@ SIGNOFF PASS neap_tsi_eco: 31 passed; not applicable: rebuilt, levels, faults
 SIGNOFF PASS neap_tsi_meco: 31 passed; not applicable: rebuilt, levels, faults
 ```
 
-The lock and the record were judged and passed at every level. runs/signoff.csv is still run r18's record, and every figure of r24 lies within the record's 2% of it (run records r22 and r24 list the figures that moved). signoff/pending is empty. The figures below come from r24. Commits after 1dabb21 add run records, documents and the tie picture (flow/scripts/tie_picture.py, outside the flow), which no stage or check reads.
+The lock and the record were judged and passed at every level. runs/signoff.csv is still run r18's record, and every figure of r24 lies within the record's 2% of it (run records r22 and r24 list the figures that moved). signoff/pending is empty. The figures below come from r24. Commits after 1dabb21 add run records, documents, the tie picture (flow/scripts/tie_picture.py, outside the flow) and one corrected comment line in the Makefile; none of them changes a stage or a check.
 
 ## Release 2.0
 
