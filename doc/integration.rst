@@ -5,8 +5,7 @@ Neap-TSI sits on an add-drop multiplexer line card between the low-order
 pointer aligner and the next stage of the same direction, one chip per
 direction of each line. These notes are for the card and chip integration
 engineers: how to connect it, start it and change its connections in
-service. Pins, registers and board timing are in the interface description
-(the interface description).
+service. Pins, registers and board timing are in the interface description.
 
 Connections
 -----------
@@ -76,9 +75,10 @@ Every alarm is a sticky bit in ALARM, cleared by writing 1, with an
 interrupt enable in IRQ_MASK. PARITY and FORMAT point at the aligner or
 the bus. UNDERFLOW, OVERFLOW and COLLISION never rise in normal traffic;
 one of them means a clock outside its range. The one exception is
-UNDERFLOW when the host clears CTRL.ENABLE: the datapath stops at once,
-the output row being sent carries 0x00 in the words not yet read, and
-UNDERFLOW is set. After a reframe, a lost row
+UNDERFLOW when the host clears CTRL.ENABLE while a row is being read: that
+read stops, the words of its output row not yet read are sent as 0x00, and
+UNDERFLOW is set. A clear in the short gap between two rows' reads loses
+no word and sets no alarm. After a reframe, a lost row
 or a soft reset, the chip recovers by itself within two rows, with the same
 latency as before. CTRL.LINE_RESET and CTRL.CORE_RESET reset the datapath
 without touching the registers or the maps.

@@ -451,9 +451,12 @@ CTRL.ENABLE lets the datapath write and read the data macros. With it at 0
 the receiver still frames and the generator still sends overhead, with
 0x00 payload. LINE_RESET and CORE_RESET each hold the datapath on both
 clocks in reset while set (specification, section Resets). LAYOUT must only
-be changed while ENABLE is 0. Clearing ENABLE stops the datapath at once:
-the output row being sent carries 0x00 in the words not yet read, and
-ALARM.UNDERFLOW is set (specification, section Read scheduler).
+be changed while ENABLE is 0. Clearing ENABLE while a row is being read
+stops that read: the words of its output row not yet read are sent as 0x00
+and ALARM.UNDERFLOW is set (specification, section Read scheduler). Rows
+are read one after another with a short gap between them; a clear in that
+gap loses no word, the output row being sent goes out whole, and no alarm
+is set.
 
 STATUS.RUNNING is 1 when the datapath is out of reset on both clocks, so
 STATUS reads 0x20 (RUNNING) after a chip reset with ``cclk`` and ``iclk``
